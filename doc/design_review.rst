@@ -1,0 +1,167 @@
+================================================================================
+Sarcolite-ETC design review
+================================================================================
+
+The table lists each finding of the design review of the architecture (DR-1
+to DR-12) and four further cases found by reading the plan (R-1 to R-4), with
+the fix and the test or run that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - DR-1
+     - Input at one beat per cycle at L = 2 while the feeder reads eight
+       blocks back to back. Two writes wait in the buffer and beat 2 is lost
+       with ``s_axis_tready`` still high.
+     - High
+     - A write buffer of three entries. ``s_axis_tready`` is registered and
+       falls when two entries are occupied or no slot is free.
+     - ``+test=throughput``, ``+test=stalls``
+     - Open
+   * - DR-2
+     - Columns 0 to 1 at gray 40 and 2 to 3 at gray 200 give a flip 0 delta
+       of +19. The skipped candidate's stale best sums beat the true
+       individual sum of 48.
+     - High
+     - The delta-valid bit of each flip travels to ``etc_pack``, which drops
+       an invalid differential pair. Table 0 loads without comparison.
+     - ``+test=corners``, tile harness
+     - Open
+   * - DR-3
+     - Rows 0 to 1 at gray 40 and 2 to 3 at gray 200 skip slots 192 to 255.
+       The packer's gate stays off and ``res_valid`` never rises, so output
+       stops after 16 such blocks.
+     - High
+     - An end-of-block strobe from the slot counter, delayed by the pipeline
+       depth, whatever the last slot's validity.
+     - ``+test=lone``, ``+test=corners``
+     - Open
+   * - DR-4
+     - At quarter rate the arriving block meets a stopped clock and stale pin
+       registers, and the last block of a burst stops in the lanes.
+     - High
+     - The root-gate enable covers ``feed_valid``, a buffered or current
+       block, any valid stage, an unsent result and reset. The pin registers
+       have a gate opened by ``feed_valid``.
+     - ``+test=quarter``, ``+test=lone``, tile harness
+     - Open
+   * - DR-5
+     - With blocks n, n + 1 and n + 2 live on one tile, block n is packed
+       with block n + 1's colors and address.
+     - High
+     - A pack snapshot register taken on the end-of-block strobe.
+     - ``+test=workload``, ``+test=throughput``, tile harness
+     - Open
+   * - DR-6
+     - After power-up or scan shift a closed root gate keeps a random
+       ``res_valid`` = 1 through reset, which floods ``etc_outq``.
+     - High
+     - Every ``etc_cg`` enable is ORed with its domain's synchronized reset.
+     - signoff gatesim from random and all-ones starts, four-state reset
+       simulation
+     - Open
+   * - DR-7
+     - A ``tlast`` on beat 100 shifts every later bin by 101 beats when bins
+       are counted rather than delimited.
+     - High
+     - ``tlast`` ends a bin. A bin with ``tlast`` off beat 255 is dropped and
+       counted. After beat 255 without ``tlast``, beats are discarded through
+       the next ``tlast``.
+     - ``+test=malformed``, ``+test=reset_core``, ``+test=apb``
+     - Open
+   * - DR-8
+     - ``rst_core_n`` alone returns the core's ``PITCH`` and ``ENABLE`` to
+       reset values while APB reads the written ones. ``presetn`` alone moves
+       a toggle only after an odd number of writes.
+     - High
+     - The ``pclk`` registers are the master copy, and the core gets a
+       refresh after its reset. Both ends of each crossing reset with either
+       reset. An APB transfer during a core reset completes into the master
+       copy.
+     - ``+test=reset_core``, ``+test=reset_apb``, ``+test=resets``
+     - Open
+   * - DR-9
+     - With the banks rotated along a 34 um spine, about 1,013 wires cross a
+       column boundary against about 937 tracks.
+     - Medium
+     - The banks stand unrotated under column 0. Only the feed and the
+       results, about 600 wires, run along a 99 um spine.
+     - First top-level global route, with its congestion map
+     - Open
+   * - DR-10
+     - Counting the tiles' cells instead of their outlines gives a
+       53,900 um2 die, on which signoff's utilization reads 82%.
+     - Medium
+     - Top utilization counts the top's cells, the SRAMs and the tile
+       outlines over the core: 56%, about 84,000 um2.
+     - Utilization script against signoff's figure at the first top
+       placement
+     - Open
+   * - DR-11
+     - The scan swap of about 2,500 flops (SDFHx1, 0.3645 um2, for DFFHQNx1,
+       0.2916 um2) takes a tile from 62% to 66%.
+     - Medium
+     - Outlines are sized from the cell area after the swap.
+     - Utilization script at each level after the swap
+     - Open
+   * - DR-12
+     - A top column stage 2 um from a tile pin register arrives in about
+       34 ps against 47 to 54 ps required at the fast corner. About 3,300
+       hold cells follow.
+     - Medium
+     - Top and tile registers at the interface are clocked within 10 ps of
+       each other at the fast corner. Interface hold cells count in the top's
+       budget.
+     - Flat-timing script, interface skew and hold report
+     - Open
+   * - R-1
+     - At L = 2 a tile's last block has flip 1's delta out of range, so slots
+       192 to 255 are skipped. After slot 255 no block is current and every
+       valid bit is 0, while the end-of-block strobe is still in its delay
+       line. A root enable without the delay line's stages stops the clock,
+       and the block never leaves at the end of a frame.
+     - High
+     - Every stage of the strobe's delay line is a term of the root enable.
+     - ``+test=lone``
+     - Open
+   * - R-2
+     - After a core reset alone, a bin can start before ``PITCH`` and
+       ``ENABLE`` are restored. If ``CTRL`` and ``PITCH`` crossed separately,
+       beat 0 could sample the reset ``PITCH``.
+     - High
+     - ``ENABLE`` and ``PITCH`` cross together in one transfer.
+       ``s_axis_tready`` stays low after a core reset until that refresh
+       arrives, and at any bin boundary while ``ENABLE`` is 0.
+     - ``+test=reset_core``, ``+test=resets``
+     - Open
+   * - R-3
+     - With zero wait states, an APB write in the release cycles of
+       ``presetn`` completes while the registers still sample reset, and is
+       lost.
+     - High
+     - ``apb_pready`` is low while the synchronized ``presetn`` is active,
+       including its release cycles.
+     - ``+test=reset_apb``
+     - Open
+   * - R-4
+     - "Nearest with ties up" has several readings that give different
+       blocks: rounding off low bits (which needs a clamp at the top level),
+       scaling by (2^n - 1) / 255, and rounding the average first. At S = 33
+       and 5 bits, the formula gives 1 and a rounded average gives 0.
+     - High
+     - One integer formula from the eight-pixel sum,
+       q = floor((S * (2^n - 1) + 1020) / 2040), in the RTL and the model
+       alike.
+     - Model's exhaustive quantization test, every bit-exact testbench run
+     - Open
+
+Severity High marks a case that loses, corrupts or stops output. Medium marks
+a case that misses a physical or sign-off target while the function stays
+correct. A row stays open until its test or run has passed.

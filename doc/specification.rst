@@ -1,0 +1,775 @@
+================================================================================
+Sarcolite-ETC specification
+================================================================================
+
+Sarcolite-ETC is the render-to-texture encoder of the GPU. It takes resolved
+32x32 render bins on a 128-bit AXI4-Stream and returns them as ETC1 blocks,
+each 64 bits with a 24-bit block address. The GPU carries two copies, one per
+render back-end. The block is hardened on ASAP7 and runs at 1.081 GHz. It
+consists of ``etc_top`` with four ``fakeram_256x128`` SRAMs and eight copies
+of the hardened partition ``etc_tile``, about 189,000 placed cells in all.
+Each tile is planned at 22,000 cells and the top's own logic at 13,000.
+
+What is seen at the ports and registers is fixed in the Sarcolite-ETC
+interface. This specification gives the function behind it, the encoding
+rules, the schedule, clock gating, resets, the clock-domain crossings and the
+power and physical targets.
+
+1 Function
+================================================================================
+
+1.1 Data flow
+--------------------------------------------------------------------------------
+
+A bin arrives as 256 beats of four RGBA8 pixels. Each beat is one row of one
+4x4 block. ``etc_stager`` registers the beat at the west edge and writes row y
+into bank y mod 4. The four banks hold four bins, one per slot. Once a bin is
+fully and correctly written, its 64 blocks are read in raster order. One read
+of all four banks at the same address returns a whole block of 512 bits.
+Reads have priority over writes, and a write that meets a read waits in a
+three-entry buffer.
+
+``etc_feeder`` drops alpha, which leaves 384 bits, and computes the block's
+address. It hands each block to tile ``turn``. ``turn`` steps from 0 to 7 and
+advances only on a hand-off. The feed travels east along the spine through one
+register stage per tile column, and each stage serves the column's north and
+south tile.
+
+A tile encodes one block in a fixed 512/L cycles, where L is the number of
+pixel lanes in the tile. Its result returns over one pipelined 88-bit path per
+tile row to ``etc_outq``, which collects results in turn order and queues them
+for the block output at the east edge. Tiles are served in a fixed rotation and
+take a fixed time per block, so blocks leave in input order.
+
+The feeder hands off a block only while the output queue has a free entry for
+every block in flight. A tile therefore never waits to deliver a result.
+
+1.2 Units of etc_top
+--------------------------------------------------------------------------------
+
+The top holds the following units.
+
+=========================== ==================================================
+Unit                        Function
+=========================== ==================================================
+``etc_reset_sync``          Two-flop reset synchronizer, one for each reset in
+                            each domain
+``etc_stager``              Input register, beat counter and framing, four bin
+                            slots, three-entry write buffer, bank reads and
+                            read capture
+``u_bank0`` to ``u_bank3``  ``etc_bank`` wrappers of ``fakeram_256x128``, 256
+                            words of 128 bits, bank n holding the rows y with
+                            y mod 4 = n
+``etc_feeder``              Alpha removal, block address, hand-off to the
+                            tiles in turn, one feed register stage per column
+``u_tile0`` to ``u_tile7``  ``etc_tile`` partitions, T0 to T3 in the north row
+                            and T4 to T7 in the south row, west to east
+``etc_outq``                Result collection in turn order, two pipelined
+                            result paths, a queue of at least 16 entries
+``etc_apb``                 APB3 slave, register master copies, core
+                            counters, both crossings
+``etc_handshake``           Toggle handshake with held data between the
+                            clocks
+``etc_sync2``               Two-flop synchronizer of a handshake toggle
+``etc_cg``                  Clock-gate wrapper around ``ICGx1_ASAP7_75t_R``
+=========================== ==================================================
+
+The SRAMs, clock gates and synchronizers are instantiated only through their
+wrappers. Synthesis infers no clock gate.
+
+1.3 Units of etc_tile
+--------------------------------------------------------------------------------
+
+The tile holds the following units.
+
+=========================== ==================================================
+Unit                        Function
+=========================== ==================================================
+Pin registers, buffer       Registers at every input pin, a one-block input
+                            buffer, the hand-off handshake
+``etc_base``                Subblock sums, 444 and 555 quantization,
+                            expansion and the delta check of each flip
+``etc_sched``               Slot counter, slot valid bits, gate enables and
+                            the end-of-block strobe
+``etc_lane`` (L copies)     One pixel against the four modifiers of one table
+``etc_tacc``                Table sums and best-table select per candidate
+``etc_pack``                Pack snapshot, flip and mode choice, word packing
+=========================== ==================================================
+
+``etc_base`` works on the buffered block while the lanes work on the current
+one. Each lane adds the four modifiers of the slot's table to the base color,
+clamps to 0 to 255, squares the differences to the pixel, sums the three
+channels and keeps the minimum over the four indices. The lane has four
+pipeline stages of at most about 700 ps of logic each at the slow corner. Its
+valid bit travels with the data and gates the next stage's registers.
+
+``etc_tacc`` registers the sum of the L lanes one stage ahead of the
+accumulator, so the one-cycle loop is the 21-bit add alone. For each candidate
+it keeps the best sum, its table and the sixteen index bits of that table.
+
+L is 2 or 4 and is set to 2 (``LANES`` in ``etc_pkg``). After the first
+synthesis it takes whichever value brings one tile nearest 22,000 cells.
+
+2 Ports and registers
+================================================================================
+
+2.1 Ports
+--------------------------------------------------------------------------------
+
+The ports of ``etc_top`` are listed in the Sarcolite-ETC interface, sections 1
+to 4 and 6. The ports of ``etc_tile``, its feed format and its hand-off and
+result timing are in section 7 of the same document.
+
+2.2 Clocks and modes
+--------------------------------------------------------------------------------
+
+The block has a functional mode ``func`` and a scan shift mode ``shift``. Its
+two clocks are asynchronous to each other and are timed as follows.
+
+============ ====== ========== ================== ==================
+Clock        Mode   Period     Setup uncertainty  Hold uncertainty
+============ ====== ========== ================== ==================
+``clk_core`` func   0.925 ns   30 ps              8 ps
+``pclk``     func   5.0 ns     150 ps             8 ps
+``clk_core`` shift  10 ns      30 ps              8 ps
+``pclk``     shift  10 ns      150 ps             8 ps
+============ ====== ========== ================== ==================
+
+``clk_core`` is closed at the slow corner (SS, 0.63 V, 100 C). Setup is timed
+with 5% derates on cells and nets and 10% on cells that have only a typical
+view, which includes the SRAMs. Capture is not a timed mode. ``scan_en`` is 0
+in ``func`` and 1 in ``shift``.
+
+2.3 Port timing
+--------------------------------------------------------------------------------
+
+Each interface has an input and output budget at its edge, given in the
+following table. Every budget has a hold-side delay of 0 ps. Every input is
+driven by a ``BUFx2_ASAP7_75t_R`` and every output drives 5 fF.
+
+=========================== ====== ======== ======== =========================
+Ports                       Edge   Clock    Mode     Delay
+=========================== ====== ======== ======== =========================
+``s_axis_*``                West   clk_core func     370 ps
+``m_blk_*``                 East   clk_core func     460 ps
+``apb_*``                   North  pclk     func     2.5 ns
+``scan_in*``, ``scan_out*`` North  both     shift    2.0 ns
+=========================== ====== ======== ======== =========================
+
+2.4 Register map
+--------------------------------------------------------------------------------
+
+The APB3 port has five registers, summarized below. Their fields, reset values
+and access rules are in the Sarcolite-ETC interface, section 4.
+
+======== ================ ====================================================
+Offset   Register         Purpose
+======== ================ ====================================================
+0x000    ``CTRL``         ``ENABLE``, which lets new bins in
+0x004    ``PITCH``        Blocks per texture row, for block addresses
+0x008    ``STATUS``       Busy, slots full, sticky framing error
+0x00C    ``BLOCKS_OUT``   Blocks accepted on the block output
+0x010    ``TLAST_ERRORS`` Bins dropped for framing
+======== ================ ====================================================
+
+3 Encoding rules
+================================================================================
+
+The encoder, the reference model and the testbench follow these rules bit for
+bit. The block layout is that of the Khronos Data Format Specification,
+section on ETC1.
+
+3.1 Blocks and subblocks
+--------------------------------------------------------------------------------
+
+A block is 4x4 pixels. Pixel (x, y) has column x and row y, each 0 to 3, and
+the number p = 4y + x. Each block is split into two subblocks of 8 pixels in
+two ways:
+
+* Flip 0: subblock 0 holds the pixels with x = 0 or 1, subblock 1 those with
+  x = 2 or 3.
+* Flip 1: subblock 0 holds the pixels with y = 0 or 1, subblock 1 those with
+  y = 2 or 3.
+
+3.2 Quantization and expansion
+--------------------------------------------------------------------------------
+
+S is the sum of one channel over a subblock's 8 pixels, 0 to 2040. Its level
+at n bits (n = 4 in individual mode, n = 5 in differential mode) is
+
+    q = floor((S * (2^n - 1) + 1020) / 2040)
+
+This is the average S / 8 scaled by (2^n - 1) / 255 and rounded to the
+nearest level, with ties rounded up. It never exceeds 2^n - 1, so no clamp is
+needed, and the numerator fits 16 bits. The level comes from the sum, never
+from a rounded average. For example, S = 33 gives q = 1 at 5 bits, whereas
+rounding the average to 4 first would give 0.
+
+A level expands to 8 bits by bit replication:
+
+* 4 bits: (q << 4) | q
+* 5 bits: (q << 3) | (q >> 2)
+
+3.3 Modes and the delta check
+--------------------------------------------------------------------------------
+
+In individual mode each subblock's color is its own 4-bit level per channel,
+expanded.
+
+In differential mode each subblock is quantized to 5 bits on its own, giving
+q0 and q1. The delta d = q1 - q0 is taken per channel. A flip's differential
+pair is valid when -4 <= d <= 3 in all three channels. The colors are the
+expansions of q0 and q1. A valid pair never carries a base plus delta outside
+0 to 31, so every block is also an ETC2 RGB block that decodes to the same
+colors.
+
+3.4 Candidates
+--------------------------------------------------------------------------------
+
+A candidate is one subblock of one flip in one mode, numbered
+c = 4 * flip + 2 * mode + subblock, with mode 0 individual and mode 1
+differential. There are eight. Candidates 2 and 3 (flip 0, differential) are
+skipped when flip 0's pair is not valid, and candidates 6 and 7 (flip 1,
+differential) when flip 1's pair is not valid.
+
+3.5 Modifier tables and pixel indices
+--------------------------------------------------------------------------------
+
+Each table t gives two modifiers a and b, listed below.
+
+========= === === === === === === === ===
+Table t   0   1   2   3   4   5   6   7
+========= === === === === === === === ===
+a         2   5   9   13  18  24  33  47
+b         8   17  29  42  60  80  106 183
+========= === === === === === === === ===
+
+The pixel index i selects the modifier m as follows: i = 0 gives +a, i = 1
+gives +b, i = 2 gives -a and i = 3 gives -b.
+
+3.6 Errors and the choice
+--------------------------------------------------------------------------------
+
+The error of a pixel against base color (R, G, B) and modifier m is the sum
+over the three channels of (clamp(base + m, 0, 255) - pixel)^2. It is at most
+195,075 and fits 18 bits. For each pixel and table, the minimum over i = 0 to
+3 is taken, and a tie goes to the lower i.
+
+The table error E(c, t) is the sum of the minimum errors of the candidate's 8
+pixels. It is at most 1,560,600 and fits 21 bits. A candidate's best table has
+the smallest E. Table 0 is taken without comparison, and a later table
+replaces the best only when its E is strictly smaller, so a tie goes to the
+lower table.
+
+For each flip and mode, the total is the sum of the two subblocks' errors at
+their best tables. It is at most 3,121,200 and fits 22 bits. A differential
+pair that is not valid takes no part. The totals are compared strictly in the
+order flip 0 individual, flip 0 differential, flip 1 individual, flip 1
+differential. A tie therefore goes to flip 0, and within a flip to individual
+mode. The reference model also reports the chosen total, which the encoder
+does not output.
+
+3.7 Bit layout
+--------------------------------------------------------------------------------
+
+Bit 63 of the 64-bit word is the first bit of the block, so
+``m_blk_data[63:56]`` is byte 0 in memory. The fields lie as follows.
+
+========================= ======================== ==========================
+Field                     Individual mode          Differential mode
+========================= ======================== ==========================
+Red, subblock 0           R0, bits 63:60           R0, bits 63:59
+Red, subblock 1           R1, bits 59:56           dR, bits 58:56
+Green, subblock 0         G0, bits 55:52           G0, bits 55:51
+Green, subblock 1         G1, bits 51:48           dG, bits 50:48
+Blue, subblock 0          B0, bits 47:44           B0, bits 47:43
+Blue, subblock 1          B1, bits 43:40           dB, bits 42:40
+Table of subblock 0       Bits 39:37               Bits 39:37
+Table of subblock 1       Bits 36:34               Bits 36:34
+Differential bit          Bit 33 = 0               Bit 33 = 1
+Flip                      Bit 32                   Bit 32
+Index MSBs                Bits 31:16               Bits 31:16
+Index LSBs                Bits 15:0                Bits 15:0
+========================= ======================== ==========================
+
+The deltas dR, dG and dB are 3-bit two's complement. R0, G0 and B0 belong to
+subblock 0, and R1, G1 and B1 to subblock 1. For pixel (x, y) with index i,
+let j = 4x + y. The MSB of i is at bit 16 + j and its LSB at bit j.
+
+4 Data format and errors
+================================================================================
+
+4.1 Beats and bins
+--------------------------------------------------------------------------------
+
+A bin is 32 rows of 8 beats, sent rows top to bottom and beats left to right.
+Beat b carries row y = b / 8 and beat column k = b mod 8. Pixel x = 4k + i of
+the row is in ``tdata[32i+31:32i]``, with red in bits 7:0, green in 15:8, blue
+in 23:16 and alpha in 31:24. Alpha is dropped.
+
+Beat k of row y is row y mod 4 of block (bx, by) = (k, y / 4). The stager
+writes it into bank y mod 4 at address {slot, y[4:2], k}, and the block is
+read from address {slot, by, bx} of all four banks. The feed carries pixel
+p = 4y + x of the block in ``feed_data[24p+23:24p]``.
+
+4.2 Block addresses
+--------------------------------------------------------------------------------
+
+``s_axis_tuser`` on beat 0 gives the bin's base address B, and ``PITCH`` is
+sampled on the same beat. Block (bx, by), with bx and by from 0 to 7, gets
+address B + by * PITCH + bx, modulo 2^24. Any 24-bit B and any ``PITCH`` are
+allowed, and addresses wrap at 2^24 without error.
+
+Blocks leave bin by bin in arrival order, and within a bin in raster order, by
+row (by) and then by column (bx).
+
+4.3 Framing errors
+--------------------------------------------------------------------------------
+
+``tlast`` ends a bin, and the beat after it is beat 0. A correct bin has
+``tlast`` on beat 255 and on no other beat. The stager handles errors as
+follows:
+
+* A ``tlast`` on any beat before 255 drops the bin. No block of it leaves and
+  its slot is freed.
+* A beat 255 without ``tlast`` drops the bin. The stager then discards beats
+  up to and including the next ``tlast``. If the source simply left out
+  ``tlast``, the next ``tlast`` is that of the following bin, which is
+  therefore lost too.
+* Each dropped bin adds 1 to ``TLAST_ERRORS`` and sets the sticky
+  ``STATUS.TLAST_ERROR``. A discard that ends at a later ``tlast`` counts once.
+* After a core reset the next beat is taken as beat 0. The rest of a bin cut
+  by the reset ends in a framing error at its ``tlast``, and the bin after it
+  is aligned again.
+
+The framing errors therefore cost at most the bin in error and the bin after
+it. Every later correct bin is encoded normally.
+
+4.4 APB errors
+--------------------------------------------------------------------------------
+
+An APB access to an address outside the register map, or with
+``apb_paddr[1:0]`` not 0, completes in one cycle with ``apb_pslverr`` high. A
+read returns 0 and a write changes nothing.
+
+5 Schedule and throughput
+================================================================================
+
+5.1 Slots
+--------------------------------------------------------------------------------
+
+A tile spends exactly 512/L cycles on every block, one slot per cycle. Slot s
+runs from 0 to 512/L - 1 and is ordered candidate first, then table, then
+pixel group. With integer division, slot s serves
+
+* candidate c = s / (64/L)
+* table t = (s / (8/L)) mod 8
+* pixel group g = s mod (8/L)
+
+Pixel group g holds pixels gL to gL + L - 1 of the candidate's subblock, whose
+8 pixels are numbered in ascending p. Lane l takes pixel gL + l. The order of
+pixels within a table is not visible at the ports, because sums and index
+positions do not depend on it.
+
+The slots of each candidate are listed below for both values of L.
+
+========== ================== ==================
+Candidate  Slots, L = 2       Slots, L = 4
+========== ================== ==================
+0          0 to 31            0 to 15
+1          32 to 63           16 to 31
+2          64 to 95           32 to 47
+3          96 to 127          48 to 63
+4          128 to 159         64 to 79
+5          160 to 191         80 to 95
+6          192 to 223         96 to 111
+7          224 to 255         112 to 127
+========== ================== ==================
+
+5.2 Skipped slots
+--------------------------------------------------------------------------------
+
+A slot is valid unless its candidate is differential and its flip's pair is not
+valid. A skipped slot sends no operands to the lanes. The lanes and the
+accumulator hold their registers, and the block still takes 512/L cycles.
+``etc_sched`` sends the valid bit and the per-stage gate enables one cycle
+ahead, as registered copies for each lane. The entries of a skipped candidate
+keep stale values, which the packer ignores because the flip's delta-valid bit
+travels with the block.
+
+5.3 End-of-block strobe and pack snapshot
+--------------------------------------------------------------------------------
+
+``etc_sched`` raises the end-of-block strobe with slot 512/L - 1, whether that
+slot is valid or not. The strobe passes through a delay line of T_EOB stages,
+which brings it to ``etc_pack`` in the cycle after the block's last table
+compare in ``etc_tacc``.
+
+On the strobe, the pack snapshot register takes the eight best entries (sum,
+table and index bits), the 4-bit and 5-bit levels of both flips, both
+delta-valid bits and the block address, about 450 flops. Block n is packed
+from this snapshot while block n + 1 runs in the lanes.
+
+5.4 Latencies
+--------------------------------------------------------------------------------
+
+The pipeline latencies are named quantities, defined below. Each is constant
+for a given L, and its value is taken from the RTL.
+
+=============== ===============================================================
+Quantity        Definition (``clk_core`` cycles)
+=============== ===============================================================
+T_START         From the cycle in which ``feed_valid`` is high at an idle
+                tile's pins to slot 0 of that block. Value: from the RTL.
+T_PIPE          From a slot's cycle in ``etc_sched`` to the accumulation of
+                its lane sum in ``etc_tacc``. Value: from the RTL.
+T_EOB           Stages of the end-of-block strobe's delay line, from slot
+                512/L - 1 to the pack snapshot. Value: from the RTL.
+T_RESULT        From slot 0 of a block to its ``res_valid``. Value: from the
+                RTL.
+T_FIRST         From the acceptance of beat 255 of a bin, with every tile idle
+                and the output ready, to the first block of that bin on
+                ``m_blk_valid``. Value: from the RTL.
+=============== ===============================================================
+
+A busy tile starts its buffered block exactly 512/L cycles after the current
+one started. Consecutive results of one tile are therefore 512/L cycles apart.
+
+5.5 Throughput
+--------------------------------------------------------------------------------
+
+Eight tiles in turn deliver one block every 64/L cycles, 16 pixels each. The
+rates for both values of L are as follows.
+
+===== ================== ================== ================ ==================
+L     Cycles per block,  Cycles per block,  Pixels per cycle Mpixel/s at
+      one tile           eight tiles                         1.081 GHz
+===== ================== ================== ================ ==================
+2     256                32                 0.5              540
+4     128                16                 1.0              1,081
+===== ================== ================== ================ ==================
+
+The requirement is 0.5 pixel per cycle, 540 Mpixel/s, which carries
+3840x2160 at 60 frames per second with 8% to spare. At L = 2 the banks see one
+block read per 32 cycles, and at full input rate one write per 8 cycles. The
+stager takes up to one beat per cycle and loses one cycle of input per block
+read.
+
+The testbench measures the rate in its throughput run, with input always
+valid and output always ready. The steady-state window starts after the last
+block of the first bin has left. Let N be the number of blocks that leave in
+the window, t_first the cycle of its first block and t_last the cycle of its
+last. The testbench prints ``FIGURE pixels_per_cycle`` followed by the value
+
+    16 * (N - 1) / (t_last - t_first)
+
+which counts the pixels of every block after the first over the cycles
+between the first and the last. The specification's limit on this figure is
+0.5.
+
+6 Clock gating
+================================================================================
+
+Every clock gate is an ``etc_cg`` around ``ICGx1_ASAP7_75t_R``, with its test
+enable on ``scan_en``, so every gate is open in ``shift``. Gate enables are
+registered and come from the schedule or a valid bit one cycle ahead. No
+single enable net reaches most of a tile's flops.
+
+6.1 Root gate of the tile
+--------------------------------------------------------------------------------
+
+A root gate stops the whole tile except its handshake and its slot counter.
+Its enable is high when any of the following holds:
+
+* ``feed_valid`` is high at the tile's input
+* the input buffer holds a block
+* a block is current
+* a valid bit is set in any lane stage, in the accumulator stages or in any
+  packer stage
+* the end-of-block strobe is in any stage of its delay line
+* a result has not yet been sent on ``res_valid``
+* the tile is in reset
+
+The delay-line term keeps the clock running after the last slot. Without it, a
+tile whose last block has flip 1's delta out of range would stop its clock once
+slot 512/L - 1 has passed (slot 255 at L = 2). At that point no block is
+current and every valid bit is 0, and the strobe would stay in its delay line,
+so the block would never leave.
+
+6.2 Pin-register gate
+--------------------------------------------------------------------------------
+
+The pin registers of ``feed_data`` and ``feed_addr``, 408 flops, have a gate
+of their own, opened by ``feed_valid``. They load only on a hand-off and hold
+between blocks.
+
+6.3 Per-stage gates
+--------------------------------------------------------------------------------
+
+Each stage of each lane, and the accumulator, has its own gate, opened by the
+valid bit of the slot that enters it. In idle and skipped slots these
+registers hold their operands, so the datapath does not toggle. The pack
+snapshot and the packer are enabled by the end-of-block strobe.
+
+6.4 Gates of etc_top
+--------------------------------------------------------------------------------
+
+At the top, each wide register that loads only with a valid transfer has a
+gate opened by that transfer:
+
+* the stager's input register, by an accepted beat
+* each write-buffer entry, by its load
+* the read capture beside each bank, by a read in the cycle before
+* each feed column stage, by a hand-off entering it
+* each result path stage, by a result entering it
+* each output queue entry, by its write
+
+6.5 Gates and reset
+--------------------------------------------------------------------------------
+
+Every ``etc_cg`` enable, at both levels, is ORed with its domain's synchronized
+reset. Every gated flop therefore sees clock edges while reset is active, and
+every synchronous reset acts, whatever the state of the enables at power-up or
+after scan shift.
+
+7 Resets
+================================================================================
+
+7.1 Synchronizers
+--------------------------------------------------------------------------------
+
+Both resets are asynchronous inputs, active low. Each reset has an
+``etc_reset_sync`` in its own domain and a second one in the other domain,
+four in all. The copy in the other domain resets that domain's end of both
+crossings. Every synchronized reset asserts as soon as its port falls and
+releases on the second rising edge of its clock after the port rises. The
+cycles from the port's rise to that edge are the reset's release cycles.
+The four synchronizers hold the only flops with an asynchronous reset. Every
+other flop resets synchronously, at each rising edge while its synchronized
+reset is active. A tile's ``rst_n`` comes from a top register on the
+synchronized core reset.
+
+The synchronized reset also holds the handshake outputs of its domain low, in
+the same cycle in which the port falls. No transfer therefore completes at a
+rising edge at which the port is low.
+
+7.2 Minimum lengths
+--------------------------------------------------------------------------------
+
+Each reset has the minimum length below. The reset must be long enough to
+reach every pipeline and handshake that it clears.
+
+=============== ======================== =====================================
+Reset           Minimum length           What it must reach
+=============== ======================== =====================================
+``rst_core_n``  16 ``clk_core`` cycles   The tiles through their reset
+                                         registers, the feed and result
+                                         pipelines, both ends of both
+                                         crossings
+``presetn``     4 ``pclk`` cycles        The APB registers, both ends of both
+                                         crossings
+=============== ======================== =====================================
+
+7.3 Ports during reset
+--------------------------------------------------------------------------------
+
+No port accepts a transfer while the logic behind it is in reset. The
+handshake outputs behave as follows during each reset.
+
+================== =============================== ============================
+Output             During ``rst_core_n``           During ``presetn``
+================== =============================== ============================
+``s_axis_tready``  0 from the cycle in which the   Unchanged until the next
+                   port falls, and after release   bin boundary after the
+                   until the refresh arrives       reset values arrive, then 0
+``m_blk_valid``    0 from the cycle in which the   Unchanged. Blocks in the
+                   port falls                      core finish and leave.
+``apb_pready``     Unchanged. Accesses complete    0 from the cycle in which
+                   with no wait state.             the port falls to the end
+                                                   of the release cycles
+``apb_pslverr``    Unchanged                       0
+================== =============================== ============================
+
+The first cycle after each reset behaves as follows:
+
+* An APB access that starts in the first ``pclk`` cycle after ``presetn``
+  rises falls in the release cycles. It waits and then completes.
+* An APB access in the first ``pclk`` cycle after ``rst_core_n`` rises
+  completes with no wait state.
+* A beat offered in the first ``clk_core`` cycle after ``rst_core_n`` rises
+  waits until the refresh has arrived with ``ENABLE`` = 1.
+
+7.4 Core reset alone
+--------------------------------------------------------------------------------
+
+``rst_core_n`` alone has these effects:
+
+* The stager, the slot state of the banks, the feeder, the tiles, the output
+  queue, the core's counters, the sticky ``TLAST_ERROR`` and the core's copy
+  of ``ENABLE`` and ``PITCH`` are cleared. The bin in progress and every
+  block in the core are lost. The banks' contents are not cleared, and no
+  word is read before it is written again.
+* ``CTRL`` and ``PITCH`` keep their values. An APB write during the core's
+  reset completes into the ``pclk`` copy.
+* The ``pclk`` end of the status transfer resets too, so ``STATUS``,
+  ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the first status transfer
+  after the reset.
+* The ``pclk`` end of the control transfer holds a transfer pending through
+  the reset. After the release it sends ``ENABLE`` and ``PITCH`` together.
+  This is the refresh, and it arrives T_REFRESH cycles after the port rises.
+* ``s_axis_tready`` stays low until the refresh arrives, and then rises if
+  ``ENABLE`` is 1. No bin starts before the refresh, so none samples the
+  reset value of ``PITCH``.
+* The next beat is taken as beat 0.
+
+7.5 APB reset alone
+--------------------------------------------------------------------------------
+
+``presetn`` alone has these effects:
+
+* ``CTRL`` and ``PITCH`` return to 0. The ``pclk`` copies of ``STATUS``,
+  ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the next status transfer.
+* ``apb_pready`` stays low until the end of the release cycles. An access
+  made in that time waits and takes effect afterwards. A write therefore
+  never completes while the registers still sample reset.
+* The core's end of both crossings resets with the ``clk_core`` copy of
+  ``presetn``, and the sticky ``TLAST_ERROR`` is cleared. After the release
+  exactly one control transfer follows, and it carries the reset values.
+* The core takes no new bin once ``ENABLE`` = 0 has arrived. A bin already
+  started is accepted to its end with the ``PITCH`` sampled on its beat 0,
+  and every block in the core finishes and leaves.
+* The core's counters continue.
+
+7.6 Both resets
+--------------------------------------------------------------------------------
+
+Both resets together, in either order or overlapping, leave every control
+register, counter and handshake at its reset value. After both have released,
+one control transfer delivers ``ENABLE`` = 0 and ``PITCH`` = 0, and
+``s_axis_tready`` stays low until software sets ``ENABLE``. The order in which
+the two resets release is free and gives the same end state.
+
+8 Clock-domain crossings
+================================================================================
+
+8.1 Scheme
+--------------------------------------------------------------------------------
+
+Values cross between ``pclk`` and ``clk_core`` only in two toggle-handshake
+transfers with held data, each an ``etc_handshake``. No multi-bit bus crosses
+freely. The sender loads its held-data register and toggles its request. The
+receiver passes the request through an ``etc_sync2``. On a change, it takes
+the held data in that cycle and returns the toggle as its acknowledge. The
+sender passes the acknowledge through an ``etc_sync2``, and only then may it
+load new data. The held data is therefore stable whenever the receiver can
+sample it.
+
+Each end of both transfers resets with either reset. A reset of one domain
+alone therefore puts both ends of each handshake in their reset state, and
+the next transfer completes normally.
+
+8.2 Transfers
+--------------------------------------------------------------------------------
+
+The two transfers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 18 40 30
+
+   * - Transfer
+     - Direction
+     - Held data
+     - Sent
+   * - Control
+     - ``pclk`` to ``clk_core``
+     - A clear of ``TLAST_ERROR``, ``ENABLE`` and ``PITCH[23:0]``, 26 bits
+     - After each write to ``CTRL`` or ``PITCH``, after a write of 1 to
+       ``STATUS.TLAST_ERROR``, and once after the release of either reset
+   * - Status
+     - ``clk_core`` to ``pclk``
+     - ``BUSY``, ``SLOTS_FULL``, ``TLAST_ERROR``, ``BLOCKS_OUT[31:0]`` and
+       ``TLAST_ERRORS[31:0]``, 67 bits
+     - Continuously, each as soon as the previous one is acknowledged
+
+Each control transfer carries the values of both registers at the time it is
+sent. A write during a transfer is sent in the next one, and the core ends
+with the last written values. ``ENABLE`` and ``PITCH`` act at the next bin
+boundary after they arrive. The sticky ``TLAST_ERROR`` is kept in the core. A
+clear that arrives in the same cycle as a new framing error leaves it set.
+
+8.3 Latencies
+--------------------------------------------------------------------------------
+
+The crossing latencies are named quantities, defined below. T_STATUS is fixed
+by the Sarcolite-ETC interface, and the other values are taken from the RTL.
+
+=============== ===============================================================
+Quantity        Definition
+=============== ===============================================================
+T_CTRL          ``clk_core`` cycles from the ``pclk`` edge that completes a
+                write of ``CTRL`` or ``PITCH`` to the first ``clk_core`` edge
+                at which the core holds the written values, with one control
+                transfer in flight at the write. Value: from the RTL.
+T_STATUS        Age of the ``STATUS``, ``BLOCKS_OUT`` and ``TLAST_ERRORS``
+                values read on APB. Value: at most 16 ``pclk`` cycles.
+T_REFRESH       ``clk_core`` cycles from the rise of ``rst_core_n`` to the
+                first edge at which the core holds the refreshed ``ENABLE``
+                and ``PITCH``. Value: from the RTL.
+=============== ===============================================================
+
+A bin whose beat 0 arrives T_CTRL cycles or more after a write's completion
+uses the written values. For a bin whose beat 0 arrives earlier, old or new
+values may apply, but ``ENABLE`` and ``PITCH`` always come from the same
+transfer.
+
+9 Power and physical targets
+================================================================================
+
+9.1 Power runs
+--------------------------------------------------------------------------------
+
+Power is standard-cell power only, with the SRAMs left out. It is taken at the
+typical corner from the final netlists with extracted parasitics, using the
+activity of three testbench runs. Each run lasts under 50,000 ``clk_core``
+cycles, with ``ENABLE`` set and the output always ready. The runs are given
+below.
+
+=============== ======================= =====================================
+Run             Input                   Length
+=============== ======================= =====================================
+Full rate       One beat per 8 cycles,  18 bins, about 39,000 cycles
+                0.5 pixel per cycle
+Quarter rate    One beat per 32 cycles  5 bins, about 43,000 cycles
+Idle            No beats                Under 50,000 cycles
+=============== ======================= =====================================
+
+At quarter rate each tile works about 2,048 of the 8,192 cycles of a bin. Its
+root gate is closed for the rest, and its per-stage gates are closed in
+skipped slots.
+
+9.2 Targets
+--------------------------------------------------------------------------------
+
+The block is signed off against the targets below.
+
+================================ ==============================================
+Target                           Limit
+================================ ==============================================
+Throughput                       At least 0.5 pixel per cycle
+                                 (``FIGURE pixels_per_cycle``)
+Idle standard-cell power         At most 15% of full rate
+Quarter-rate standard-cell power At most 40% of full rate
+SLVT cells                       At most 32% of all placed cells, over the
+                                 final netlists of both levels with each tile
+                                 copy counted. LVT is unrestricted.
+Static IR drop, per rail         At most 3% in all (21 mV at 0.70 V): 2.0% at
+                                 the top to the tiles' pins, 1.0% inside a
+                                 tile
+SRAM power for IR analysis       2.5 mW per ``fakeram_256x128``
+Cells                            Tile 22,000 planned, top 13,000 planned,
+                                 189,000 placed in all
+================================ ==============================================
+
+Flops and clock buffers are RVT. Tiles route on M1 to M6, and the top routes
+signals up to M7, with M8 and M9 for power.

@@ -1,0 +1,405 @@
+================================================================================
+Sarcolite-ETC verification plan
+================================================================================
+
+Sarcolite-ETC is verified against a bit-exact reference model in Python. The
+model encodes every test image, and its output is the expected data of a
+self-checking SystemVerilog testbench, ``tb/etc_tb.sv``, that drives
+``etc_top`` from its ports. The tile has a harness of its own that feeds it
+single blocks. The ``signoff`` command runs the testbench on the RTL and on
+both netlists, and measures coverage and mutants. The project's own scripts
+cover the targets that ``signoff`` does not measure.
+
+Every check is seen to fail once on a bad input before it counts. A failing
+test stays in the plan and is listed as a miss. A check that cannot run (a
+missing tool, file or report section, a crash or a time-out) is a failure.
+
+1 Reference model
+================================================================================
+
+1.1 Model and vectors
+--------------------------------------------------------------------------------
+
+``model/etc_model.py`` follows the encoding rules of the Sarcolite-ETC
+specification, section 3, and the framing and address rules of section 4. It
+reports the chosen total error besides the block. ``model/gen_vectors.py``
+writes every case under ``tests/cases/``. Each generated file starts with a
+line that names it as its generator. ``make vectors-check`` regenerates the
+cases into the build folder and fails if they differ from the committed ones.
+
+The cases, and the testbench runs that use them, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 10 10 54
+
+   * - Case
+     - Bins out
+     - Blocks
+     - ``PITCH``
+     - Content
+   * - ``workload``
+     - 18
+     - 1,152
+     - 480
+     - Scenes, gradients, noise, edges, flat fields, extremes, ties and deltas
+   * - ``quarter``
+     - 5
+     - 320
+     - 240
+     - Scene, gradient, edges, noise, flat field
+   * - ``throughput``
+     - 8
+     - 512
+     - 1,024
+     - Scenes, gradient, noise, edges, soft noise
+   * - ``stalls``
+     - 4
+     - 256
+     - 100
+     - Scene, noise, edges, gradient
+   * - ``apb``
+     - 2
+     - 128
+     - 960
+     - Scene and gradient, rearranged by the run
+   * - ``malformed``
+     - 6
+     - 384
+     - 320
+     - ``tlast`` on beats 100, 254 and 256 and a bin with no ``tlast``, each
+       followed by good bins. 4 framing errors.
+   * - ``reset``
+     - 6
+     - 384
+     - 640
+     - Scene, noise, gradient, edges, soft noise, flat field
+   * - ``corners``
+     - 7
+     - 448
+     - 0x800008
+     - DR-1 to DR-8 image cases, tie cases, deltas of -5, -4, +3 and +4 per
+       channel each after a low-error block on the same tile, 0 and 255
+       extremes, flat fields
+   * - ``lone``
+     - 1
+     - 64
+     - 8
+     - Every block with flip 1's delta out of range, nothing after it
+   * - ``tile``
+     - None
+     - 2,542
+     - None
+     - Single blocks of every image kind, ties, rounding ties, flat levels,
+       deltas from -8 to +7 per channel and flip after low-error blocks
+
+Bases are random 24-bit values, and every third bin lies near 2^24 so that its
+addresses wrap.
+
+1.2 Model tests
+--------------------------------------------------------------------------------
+
+``make model-test`` runs the model's own tests (``model/test_*.py``), which
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 60 18
+
+   * - Test
+     - What it shows
+     - Status
+   * - Quantization
+     - The formula of the specification, section 3.2, over every sum S from
+       0 to 2040 at 4 and 5 bits, equals the exact rational average rounded
+       to nearest with ties up, and never exceeds 2^n - 1. The expansions
+       equal bit replication.
+     - Planned
+   * - Decoder agreement
+     - An independent ETC1 decoder (``model/etc_decode.py``) decodes every
+       encoded block. The decoded pixels give exactly the total error that
+       the model reports, and the decoded flip, mode, colors and tables are
+       the chosen ones.
+     - Planned
+   * - Exhaustive search
+     - On sampled blocks of every image kind, a search over every flip, mode,
+       pair of tables and index of every pixel finds no lower total. Among
+       equal totals, the model's block is the first in the tie order.
+     - Planned
+   * - Vector check
+     - ``make vectors-check`` finds the committed cases equal to a fresh
+       generation.
+     - Planned
+
+2 Testbench
+================================================================================
+
+2.1 Common checks
+--------------------------------------------------------------------------------
+
+``tb/etc_tb.sv`` reads a case with ``$readmemh`` and drives ``clk_core`` at the
+period given by ``+period_ns`` (0.925 ns) and ``pclk`` at 5.0 ns, with a phase
+drawn from the seed. Both resets start every run together. Reset edges fall
+at a random point between clock edges. Outside the power runs,
+``s_axis_tdata``, ``s_axis_tuser`` and ``s_axis_tlast`` carry noise while
+``s_axis_tvalid`` is low.
+
+Every run checks the following in every cycle:
+
+* Every block accepted on ``m_blk`` equals the next expected block, address
+  and data, and no block leaves beyond the expected ones.
+* ``m_blk_valid`` stays high with ``m_blk_data`` and ``m_blk_addr`` stable
+  while ``m_blk_ready`` is low.
+* ``s_axis_tready`` and ``m_blk_valid`` are never unknown, and both are low
+  at every ``clk_core`` edge at which the core's synchronized reset is active.
+* ``apb_pready`` is high exactly when the synchronized ``presetn`` is not
+  active.
+* ``BLOCKS_OUT``, read at intervals, lies within the blocks accepted in the
+  last 16 ``pclk`` cycles.
+
+At its end, each run reads ``STATUS``, ``BLOCKS_OUT``, ``TLAST_ERRORS``,
+``CTRL`` and ``PITCH`` against their expected values. A watchdog ends a run
+that stalls. The last line is ``BENCH PASS`` or ``BENCH FAIL``, and every run
+prints ``FIGURE cycles``.
+
+2.2 Runs
+--------------------------------------------------------------------------------
+
+The twelve runs, and what each one shows, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 56 16 12
+
+   * - Run
+     - Stimulus and what it shows
+     - Review items
+     - Status
+   * - ``+test=workload``
+     - The ``workload`` case at full rate, one beat per 8 cycles, with the
+       output always ready and no input noise. Every block comes out
+       bit-exact and in order, within 50,000 cycles. This run gives the
+       full-rate activity for power.
+     - DR-5, R-4
+     - Planned
+   * - ``+test=quarter``
+     - The ``quarter`` case at one beat per 32 cycles. Tiles idle between
+       blocks, and every block, including the last of each burst, comes out
+       bit-exact. This run gives the quarter-rate activity for power.
+     - DR-4
+     - Planned
+   * - ``+test=idle``
+     - ``ENABLE`` set and no beats. ``s_axis_tready`` stays high, no block
+       leaves, and ``STATUS`` and ``BLOCKS_OUT`` read 0. This run gives the
+       idle activity for power.
+     - None
+     - Planned
+   * - ``+test=throughput``
+     - The ``throughput`` case with input always valid and output always
+       ready. The feeder reads 8 and 16 blocks back to back while the next
+       bin streams in at one beat per cycle. The run prints
+       ``FIGURE pixels_per_cycle`` over the window after the first bin, as
+       defined in the specification, section 5.5, and fails below 0.5.
+     - DR-1, DR-5
+     - Planned
+   * - ``+test=stalls``
+     - The ``stalls`` case with random input gaps and random output stalls,
+       including a long stall that fills the queue, the tiles and all four
+       slots. ``STATUS`` reads ``BUSY`` and ``SLOTS_FULL`` during the stall,
+       and every block comes out once the output is ready again.
+     - DR-1
+     - Planned
+   * - ``+test=apb``
+     - Reset values, read-back of ``CTRL`` and ``PITCH``, unused bits, writes
+       to read-only registers, and every unmapped or unaligned address class
+       with ``apb_pslverr``, read data 0 and no change. With traffic, a short
+       bin and an overlong bin, a ``PITCH`` change in mid-bin that acts from
+       the next bin, ``ENABLE`` = 0 that holds input at the bin boundary, and
+       the write-1-to-clear of ``STATUS.TLAST_ERROR`` with the count kept.
+       ``PITCH`` is 960.
+     - DR-7
+     - Planned
+   * - ``+test=malformed``
+     - The ``malformed`` case with random input gaps. The good bins come out
+       whole, the bin after the missing ``tlast`` is lost, ``TLAST_ERRORS``
+       reads 4, and a write of 1 clears ``STATUS.TLAST_ERROR``.
+     - DR-7
+     - Planned
+   * - ``+test=reset_core``
+     - ``rst_core_n`` alone for 16 cycles in mid-bin, with a beat offered and
+       blocks waiting in the queue. APB reads complete during the reset, and
+       an access in the first ``pclk`` cycle after it has no wait state. The
+       rest of the cut bin is dropped and counted, and every later bin comes
+       out whole with the ``PITCH`` from the refresh.
+     - DR-7, DR-8, R-2
+     - Planned
+   * - ``+test=reset_apb``
+     - ``presetn`` alone for 4 cycles in mid-bin, then a write of ``PITCH``
+       in the first cycle after it, which must wait. ``CTRL`` reads 0, the
+       core stops at the end of the current bin, and every block already in
+       the core leaves. After ``ENABLE`` is written again, the rest of the
+       stream comes out with the new ``PITCH``.
+     - DR-8, R-3
+     - Planned
+   * - ``+test=resets``
+     - From a random start with a bin in flight, each reset at its minimum
+       length, alone and together. Each follows a control write, with the
+       core reset placed in each of 28 ``clk_core`` cycles after the write,
+       ``presetn`` spread over 32, and both together every third cycle.
+       After each reset, ``CTRL`` and ``PITCH`` read as expected, a disabled
+       core holds the next bin at its first beat, and the next bin comes out
+       with the expected ``PITCH``.
+     - DR-8, R-2
+     - Planned
+   * - ``+test=corners``
+     - The ``corners`` case. Every block comes out bit-exact, including tie
+       cases, rejected and accepted deltas after low-error blocks, extremes
+       and flat fields. ``PITCH`` 0x800008 exercises address wrap.
+     - DR-2, DR-3, R-4
+     - Planned
+   * - ``+test=lone``
+     - The ``lone`` case with nothing after it. All 64 blocks leave within
+       3,000 cycles of the last beat, the last one included, after the
+       tile's fixed latency.
+     - DR-3, DR-4, R-1
+     - Planned
+
+The requirement to test each reset alone in mid-traffic, with an access in the
+first cycle after it ends, is met by ``+test=reset_core`` and
+``+test=reset_apb``. The requirement to test the resets at their minimum
+lengths, alone and together, from a random start and in each cycle of a
+transfer between clocks, is met by ``+test=resets``. The random register
+states come from the gate-level runs of section 4.
+
+3 Tile harness
+================================================================================
+
+``make tile-test`` drives ``etc_tile`` alone from ``tests/cases/tile``, which
+holds 2,542 single blocks, each a line of word, address and pixels. It hands
+off blocks back to back and with gaps, following the hand-off rule of the
+Sarcolite-ETC interface, section 7.2. Every ``res_data`` and ``res_addr`` must
+equal the expected word and address, in hand-off order. Each result must come
+a constant number of cycles after its hand-off to an idle tile, and 512/L
+cycles after the previous result on a busy one. The harness covers DR-2,
+DR-4, DR-5 and R-1 at the tile's own pins. Its status is planned.
+
+4 Sign-off checks
+================================================================================
+
+``signoff`` runs the testbench at both levels. At the top, the design is
+``design.json`` with the twelve runs above. At the tile level,
+``designs/etc_tile.json`` tests the tile where it stands, as ``dut.u_tile0``
+in ``+test=workload``. The checks that apply to verification are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 18 12
+
+   * - Check
+     - What it requires
+     - When it runs
+     - Status
+   * - design
+     - ``design.json`` is true of the sources, and the RTL and bench keep to
+       the portable forms.
+     - CI, every landing
+     - Planned
+   * - bench
+     - Every run ends with ``BENCH PASS`` on the RTL, with no
+       ``BENCH FAIL``, error or failed assertion. All runs together take
+       under 40 s.
+     - CI, every landing
+     - Planned
+   * - mutants
+     - The runs catch 26 of 30 mutants over all modules and 14 of 20 in
+       control logic.
+     - CI, from the first landing whose testbench passes
+     - Planned
+   * - coverage
+     - The runs reach 90% of the RTL's lines and branches.
+     - CI, from RTL freeze
+     - Planned
+   * - gatesim
+     - Every run passes on the synthesized and the final netlist, from three
+       random starts and from all ones. This covers DR-6.
+     - ``make signoff``
+     - Planned
+   * - goals
+     - ``FIGURE pixels_per_cycle`` of ``+test=throughput`` is at least 0.5.
+     - ``make signoff``
+     - Planned
+   * - power
+     - Power of the final netlist on the activity of ``+test=workload``,
+       which is the full-rate figure of section 5.
+     - ``make signoff``
+     - Planned
+
+5 Project scripts
+================================================================================
+
+The project's own scripts check what ``signoff`` does not measure. Each runs
+in ``make signoff``, and the floorplan and scan check also runs in CI. They
+are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 62 16
+
+   * - Script
+     - What it checks
+     - Status
+   * - Scan chain flush
+     - In ``shift`` mode on each level's final netlist, with cells from
+       Liberty and the project's clock-gate model, a pattern shifted into
+       each of the 20 chains comes out after the chain's length, inverted
+       where the chain inverts.
+     - Planned
+   * - Four-state reset
+     - A short Icarus run of the final netlist from an unknown state. After
+       both resets at their minimum lengths, no control output
+       (``s_axis_tready``, ``m_blk_valid``, ``apb_pready``, ``apb_pslverr``)
+       is unknown. This covers DR-6.
+     - Planned
+   * - Flat timing
+     - The final netlists of both levels linked flat in ``sta`` with each
+       level's extracted parasitics. Setup and hold across the tile
+       boundary at the slow and fast corners, and the skew of interface
+       registers within 10 ps at the fast corner. This covers DR-12.
+     - Planned
+   * - Utilization
+     - Each level's utilization by the architecture's measure, against
+       ``signoff``'s placement figure: 62% in a tile and 56% at the top,
+       after the scan swap. This covers DR-10 and DR-11.
+     - Planned
+   * - Floorplan and scan targets
+     - The placed design and the flow's settings against the floorplan:
+       utilization, keep-outs, pin sides, macro orientation, scan chains and
+       routing layers.
+     - Planned
+   * - SLVT share
+     - SLVT cells over all placed cells of the final netlists of both
+       levels, each tile copy counted, at most 32%.
+     - Planned
+   * - Power ratios
+     - Standard-cell power at the typical corner on the activity of
+       ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
+       idle at most 15% and quarter rate at most 40% of full rate.
+     - Planned
+   * - IR drop per rail
+     - The static drop of each rail at the top, to the tiles' pins, plus
+       that inside a tile, at most 3% of the supply. ``signoff`` holds each
+       level to its own share, 2.0% at the top and 1.0% in a tile.
+     - Planned
+   * - Clock-path slew
+     - If the constraints limit the slew on clock paths, the slew at every
+       pin of the clock tree on the final layout, at each corner and mode,
+       against that limit.
+     - Planned
+
+6 Flow runs
+================================================================================
+
+Two review items rest on flow runs rather than tests. DR-9 is covered by the
+first top-level global route, whose congestion map is kept with its run
+record. DR-10 and DR-11 are covered by the utilization script at the first
+placement of each level. Both are planned.
