@@ -25,6 +25,75 @@ name = "shift"
 sdc  = ["constraints/etc_tile.sdc"]
 
 # ------------------------------------------------------------------------------
+# Port budgets
+# ------------------------------------------------------------------------------
+# Derived from the top's column registers in constraints/etc_tile.sdc: 300 ps
+# for the top's share of a cycle each way, and on the hold side 20 ps for
+# inputs, the column register's clk to QN at FF less the interface skew.
+[[timing.port]]
+name     = "clk_core"
+driver   = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "rst_n"
+input_ns  = [0.02, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_en"
+input_ns  = [0.02, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "feed_valid"
+input_ns  = [0.02, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "feed_data*"
+input_ns  = [0.02, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "feed_addr*"
+input_ns  = [0.02, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "feed_ready"
+output_ns = [0.0, 0.300]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "res_*"
+output_ns = [0.0, 0.300]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.300]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.300]
+load_ff   = 5.0
+
+[[timing.port]]
+name      = "scan_in*"          # the top's 2.0 ns at its north edge, plus the route across the die
+modes     = ["shift"]
+input_ns  = [0.0, 2.5]
+driver    = "BUFx2_ASAP7_75t_R"
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["shift"]
+output_ns = [0.0, 2.5]
+load_ff   = 5.0
+
+# ------------------------------------------------------------------------------
 # Scan
 # ------------------------------------------------------------------------------
 [[inserted]]
