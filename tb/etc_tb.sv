@@ -172,6 +172,7 @@ module etc_tb;
   bit           tready_low_expected  = 1'b1;
   bit           tready_high_expected = 1'b0;
   int           count_history [64]   = '{default: 0};
+  longint       apb_reset_cycle      = 0;
 
   // APB bus
   bit           apb_lock      = 1'b0;
@@ -418,6 +419,8 @@ module etc_tb;
     if (!presetn && apb_low_history[0])
       apb_checks_on = 1'b1;
     apb_low_history = {apb_low_history[0], !presetn};
+    if (sync_active)
+      apb_reset_cycle = pclk_cycle;
     count_history[pclk_cycle % 64] = blocks_since_reset;
 
     // Zero wait states: apb_pready is high exactly when the synchronized presetn is not.
@@ -516,7 +519,15 @@ module etc_tb;
     int          low;
     int          high;
     int          value;
+    longint      start;
+    start = pclk_cycle;
     apb_read(REG_BLOCKS_OUT, data);
+
+    // The pclk copy reads 0 after presetn until the next status transfer.
+    if (start - apb_reset_cycle <= longint'(SETTLE_PCLK))
+      return;
+    if (pclk_cycle - apb_reset_cycle <= longint'(SETTLE_PCLK))
+      return;
     low  = count_history[pclk_cycle % 64];
     high = low;
     // One extra cycle covers the order of this process and the pclk edge process.
@@ -644,7 +655,9 @@ module etc_tb;
   task automatic require_plain_bins();
     logic [23:0] base;
     logic [23:0] address;
-    if (beat_total != bin_total * BIN_BEATS || block_total != bin_total * BIN_BLOCKS || case_errors != 0) begin
+    bit          whole;
+    whole = beat_total == bin_total * BIN_BEATS && block_total == bin_total * BIN_BLOCKS && case_errors == 0;
+    if (!whole) begin
       fail("case is not made of whole bins");
       finish_run();
     end
