@@ -405,10 +405,14 @@ slot is valid or not. The strobe passes through a delay line of T_EOB stages,
 which brings it to ``etc_pack`` in the cycle after the block's last table
 compare in ``etc_tacc``.
 
-On the strobe, the pack snapshot register takes the eight best entries (sum,
-table and index bits), the 4-bit and 5-bit levels of both flips, both
-delta-valid bits and the block address, about 450 flops. Block n is packed
-from this snapshot while block n + 1 runs in the lanes.
+The pack snapshot is taken in two parts, because the current-block registers
+are loaded again in the cycle after the last slot. The 4-bit and 5-bit levels
+of both flips, both delta-valid bits and the block address are taken one cycle
+after slot 512/L - 1. The eight best entries are taken with the strobe, as the
+table of each candidate, its sixteen index bits and the four pair totals (the
+sum of the two subblocks' best errors for each flip and mode, 22 bits each).
+The snapshot holds 362 flops. Block n is packed from it while block n + 1 runs
+in the lanes.
 
 5.4 Latencies
 --------------------------------------------------------------------------------
@@ -420,13 +424,13 @@ for a given L, and its value is taken from the RTL.
 Quantity        Definition (``clk_core`` cycles)
 =============== ===============================================================
 T_START         From the cycle in which ``feed_valid`` is high at an idle
-                tile's pins to slot 0 of that block. Value: from the RTL.
+                tile's pins to slot 0 of that block. Value: 4.
 T_PIPE          From a slot's cycle in ``etc_sched`` to the accumulation of
-                its lane sum in ``etc_tacc``. Value: from the RTL.
+                its lane sum in ``etc_tacc``. Value: 8.
 T_EOB           Stages of the end-of-block strobe's delay line, from slot
-                512/L - 1 to the pack snapshot. Value: from the RTL.
-T_RESULT        From slot 0 of a block to its ``res_valid``. Value: from the
-                RTL.
+                512/L - 1 to the pack snapshot. Value: 9.
+T_RESULT        From slot 0 of a block to its ``res_valid``. Value:
+                512/L + 11, which is 267 at L = 2.
 T_FIRST         From the acceptance of beat 255 of a bin, with every tile idle
                 and the output ready, to the first block of that bin on
                 ``m_blk_valid``. Value: from the RTL.

@@ -70,7 +70,6 @@ module etc_apb (
   assign write_clear = write_ok & (index == INDEX_STATUS) & apb_pwdata[2];
 
   assign apb_pready  = pclk_rst_n;
-  assign apb_pslverr = access & ~address_ok;
 
   // ---------------------------------------------------------------------------
   // Master copy of the control registers
@@ -249,6 +248,20 @@ module etc_apb (
     endcase
   end
 
-  assign apb_prdata = (access & ~apb_pwrite & address_ok) ? read_value : 32'd0;
+  // The address is stable from the setup phase, and the input and output
+  // budgets of 2.5 ns each fill the 5 ns pclk period. Read data and the
+  // error therefore leave registers that load on every cycle, so they are
+  // ready in the access phase with no wait state. They take no reset: an
+  // access held by presetn completes in the first cycle after it and must
+  // see the values of that cycle's address. The error is held low while
+  // pready is low.
+  logic slave_error;
+
+  always_ff @(posedge pclk) begin
+    apb_prdata  <= (apb_psel & ~apb_pwrite & address_ok) ? read_value : 32'd0;
+    slave_error <= apb_psel & ~address_ok;
+  end
+
+  assign apb_pslverr = slave_error & pclk_rst_n;
 
 endmodule

@@ -48,28 +48,29 @@ module etc_feeder
   // ---------------------------------------------------------------------------
   // Ready return, one register per column
   // ---------------------------------------------------------------------------
-  logic [COLUMNS-1:0][TILES-1:0] ready_stage;
+  // Columns 3 to 1 have a register each. The column-0 register is ready_q
+  // below, which takes the turn's tile from ready_input[0].
+  logic [COLUMNS-1:0][TILES-1:0] ready_input;
+  logic [COLUMNS-1:1][TILES-1:0] ready_stage;
 
   for (genvar c = 0; c < COLUMNS; c++) begin : g_ready
     for (genvar k = 0; k < TILES; k++) begin : g_tile
       if (k % COLUMNS == c) begin : g_own
-        always_ff @(posedge clk_core) begin
-          if (!rst_n) begin
-            ready_stage[c][k] <= 1'b0;
-          end else begin
-            ready_stage[c][k] <= tile_feed_ready[k];
-          end
-        end
+        assign ready_input[c][k] = tile_feed_ready[k];
       end else if (k % COLUMNS > c) begin : g_pass
-        always_ff @(posedge clk_core) begin
-          if (!rst_n) begin
-            ready_stage[c][k] <= 1'b0;
-          end else begin
-            ready_stage[c][k] <= ready_stage[c+1][k];
-          end
-        end
+        assign ready_input[c][k] = ready_stage[c+1][k];
       end else begin : g_none
-        assign ready_stage[c][k] = 1'b0;
+        assign ready_input[c][k] = 1'b0;
+      end
+    end
+
+    if (c > 0) begin : g_register
+      always_ff @(posedge clk_core) begin
+        if (!rst_n) begin
+          ready_stage[c] <= '0;
+        end else begin
+          ready_stage[c] <= ready_input[c];
+        end
       end
     end
   end
@@ -79,10 +80,9 @@ module etc_feeder
   // ---------------------------------------------------------------------------
   // After a hand-off the tile's returning feed_ready is stale for HOLD
   // cycles, so the tile counts as busy until it is fresh.
-  logic [2:0]                    turn_q;
-  logic [TILES-1:0][3:0]         hold_q;
-  logic [TILES-1:0]              tile_free;
-  logic [CREDIT_BITS-1:0]        credit_q;
+  logic [2:0]             turn_q;
+  logic [TILES-1:0][3:0]  hold_q;
+  logic [CREDIT_BITS-1:0] credit_q;
 
   for (genvar k = 0; k < TILES; k++) begin : g_hold
     always_ff @(posedge clk_core) begin
@@ -94,11 +94,7 @@ module etc_feeder
         hold_q[k] <= hold_q[k] - 4'd1;
       end
     end
-
-    assign tile_free[k] = ready_stage[0][k] & (hold_q[k] == 4'd0);
   end
-
-  assign read_ready = tile_free[turn_q] & (credit_q != '0);
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -111,6 +107,36 @@ module etc_feeder
       credit_q <= credit_q - CREDIT_BITS'(read_go) + CREDIT_BITS'(block_out);
     end
   end
+
+  // ---------------------------------------------------------------------------
+  // Read ready, one cycle ahead
+  // ---------------------------------------------------------------------------
+  // read_ready is registered from the next-state values, so the read
+  // decision starts from a flop. A tile with the turn is free when its
+  // returning feed_ready is high and its hold-off has run out. A hand-off
+  // in this cycle passes the turn on, so both outcomes are prepared and
+  // read_go picks one.
+  logic [TILES-1:0] free_next;
+  logic             ready_stay;
+  logic             ready_move;
+  logic             ready_q;
+
+  for (genvar k = 0; k < TILES; k++) begin : g_free
+    assign free_next[k] = ready_input[0][k] & (hold_q[k][3:1] == 3'd0);
+  end
+
+  assign ready_stay = free_next[turn_q] & ((credit_q != '0) | block_out);
+  assign ready_move = free_next[turn_q + 3'd1] & ((credit_q != CREDIT_BITS'(1)) | block_out);
+
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      ready_q <= 1'b0;
+    end else begin
+      ready_q <= read_go ? ready_move : ready_stay;
+    end
+  end
+
+  assign read_ready = ready_q;
 
   assign busy = (credit_q != CREDIT_BITS'(CREDITS));
 
