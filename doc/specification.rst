@@ -431,9 +431,10 @@ T_EOB           Stages of the end-of-block strobe's delay line, from slot
                 512/L - 1 to the pack snapshot. Value: 9.
 T_RESULT        From slot 0 of a block to its ``res_valid``. Value:
                 512/L + 11, which is 267 at L = 2.
-T_FIRST         From the acceptance of beat 255 of a bin, with every tile idle
-                and the output ready, to the first block of that bin on
-                ``m_blk_valid``. Value: from the RTL.
+T_FIRST         From the cycle in which the stager reads the first block of a
+                bin from the banks, with every tile idle and the output ready,
+                to that block on ``m_blk_valid``. Value: 281 at L = 2. The
+                read follows once beat 255 of the bin is written.
 =============== ===============================================================
 
 A busy tile starts its buffered block exactly 512/L cycles after the current
@@ -706,7 +707,10 @@ clear that arrives in the same cycle as a new framing error leaves it set.
 --------------------------------------------------------------------------------
 
 The crossing latencies are named quantities, defined below. T_STATUS is fixed
-by the Sarcolite-ETC interface, and the other values are taken from the RTL.
+by the Sarcolite-ETC interface. The bounds of the other two follow from two
+``pclk`` cycles and three ``clk_core`` cycles of synchronization each way, and
+were checked by a reset and write sweep on the RTL at ``pclk`` phases 0.25 ns
+apart.
 
 =============== ===============================================================
 Quantity        Definition
@@ -714,12 +718,15 @@ Quantity        Definition
 T_CTRL          ``clk_core`` cycles from the ``pclk`` edge that completes a
                 write of ``CTRL`` or ``PITCH`` to the first ``clk_core`` edge
                 at which the core holds the written values, with one control
-                transfer in flight at the write. Value: from the RTL.
+                transfer in flight at the write. Value: at most 26. A sweep
+                of 120 resets and writes at 0.25 ns steps measured 8.4 to
+                25.6.
 T_STATUS        Age of the ``STATUS``, ``BLOCKS_OUT`` and ``TLAST_ERRORS``
                 values read on APB. Value: at most 16 ``pclk`` cycles.
 T_REFRESH       ``clk_core`` cycles from the rise of ``rst_core_n`` to the
                 first edge at which the core holds the refreshed ``ENABLE``
-                and ``PITCH``. Value: from the RTL.
+                and ``PITCH``. Value: at most 21. The same sweep measured
+                14.0 to 20.1.
 =============== ===============================================================
 
 A bin whose beat 0 arrives T_CTRL cycles or more after a write's completion
