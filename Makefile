@@ -12,6 +12,10 @@ export TMPDIR := /tmp
 
 all: ci
 
+# The one test command: every landing check, with a closing count.
+ci:
+	bash scripts/ci.sh
+
 # ------------------------------------------------------------------------------
 # Reference model and vectors
 # ------------------------------------------------------------------------------
@@ -47,6 +51,28 @@ coverage:
 
 -include flow/flow.mk
 -include flow/etc_top/top.mk
+-include scripts/checks.mk
 
 clean:
 	rm -rf build/*
+
+# ------------------------------------------------------------------------------
+# Early sign-off and the floorplan check's self-test
+# ------------------------------------------------------------------------------
+TILE_RESULTS := build/flow/etc_tile/results/asap7/etc_tile/$(FLOW_VARIANT)
+
+.PHONY: tile-early top-early-synth check-selftest
+tile-early:
+	$(SIGNOFF) run signoff/etc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff-early/etc_tile
+
+top-early-synth:
+	$(SIGNOFF) run signoff/etc_top.toml --early build/flow/etc_top/results/asap7/etc_top/$(FLOW_VARIANT)/1_synth.v --out build/signoff-early/etc_top
+
+# The check must fail on a placement with a cut scan hop and a moved pin.
+check-selftest:
+	$(call flow_run,etc_tile,scripts/check_floorplan_damage.tcl,damage_3_place) DAMAGE_DB=3_place
+	if $(MAKE) --no-print-directory flow-etc_tile-check-3_place_damaged; then \
+	  echo "check-selftest: the floorplan check passed a damaged placement"; exit 1; \
+	else \
+	  echo "check-selftest: the floorplan check failed the damaged placement, as it must"; \
+	fi

@@ -177,15 +177,17 @@ check_result pin_order \
 # -----------------------------------------------------------------------------
 # Routing layers in the database
 # -----------------------------------------------------------------------------
+# A routed wire is read through the decoder: dbWire has no shape list here.
 set top_level [[$tech findLayer [dict get $target top_layer]] getRoutingLevel]
 set high {}
+set decoder [odb::dbWireDecoder]
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    set layer [$shape getTechLayer]
-    if {[$layer getRoutingLevel] > $top_level} {
+  $decoder begin $wire
+  while {[$decoder next] != $odb::dbWireDecoder_END_DECODE} {
+    if {[[$decoder getLayer] getRoutingLevel] > $top_level} {
       lappend high [$net getName]
       break
     }

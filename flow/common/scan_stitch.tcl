@@ -4,7 +4,7 @@
 
 # Usage, in a POST_GLOBAL_PLACE_TCL hook:
 #   source $::env(FLOW_COMMON)/scan_stitch.tcl
-#   scan_stitch $::env(SCAN_CHAINS) $report_file ?not_last?
+#   scan_stitch $::env(SCAN_CHAINS) $report_file ?not_last? ?by_gate?
 #
 # Each chain is "scan_in_port:scan_out_port:clock_port". The SDFH flops of one
 # clock port (traced back through clock gates and clock buffers) are ordered
@@ -12,6 +12,14 @@
 # clock's chains in the order given, with lengths within one flop. not_last
 # is a list of instance patterns that may not end a chain, such as the first
 # stage of a synchronizer.
+#
+# With by_gate set, each chain runs through the flops of one clock gate
+# before the next, each gate's flops in a serpentine of their own, and the
+# gates from west to east. A hop between two gates' branches shares the
+# clock only to the root and takes the 5% derates on the rest, about 18 ps at
+# the fast corner, so it fails hold by about that much where a hop inside a
+# branch passes. The placer keeps a gate's flops together, so the chains
+# grow by a few percent.
 #
 # SDFH stores the inverse of SI and drives it on QN, so a chain of N flops
 # inverts N times. Each chain ends in its own cell at the scan_out port: an
@@ -52,6 +60,89 @@ proc scan_clock_port {iterm} {
     }
   }
   return ""
+}
+
+# ----------------------------------------------------------------------------
+# Clock gate of a clock pin: the nearest ICG upstream, else the port
+# ----------------------------------------------------------------------------
+proc scan_clock_gate {iterm} {
+  for {set depth 0} {$depth < 32} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return [$net getName]
+    }
+    set inst [$driver getInst]
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      return [$inst getName]
+    }
+    set iterm [$inst findITerm A]
+  }
+  return ""
+}
+
+# ----------------------------------------------------------------------------
+# Serpentine of vertical strips over a box, in database units
+# ----------------------------------------------------------------------------
+# The strip width sqrt(3A/N) gives about the shortest path through N flops
+# spread evenly over an area A. first_down starts the first strip downward.
+proc scan_serpentine {insts x_min area first_down} {
+  set strip [expr {max(1.0, sqrt(3.0 * $area / max(1, [llength $insts])))}]
+  set keyed {}
+  foreach inst $insts {
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set column [expr {int(($x - $x_min) / $strip)}]
+    set down [expr {($column % 2 == 0) == $first_down}]
+    lappend keyed [list $column [expr {$down ? -$y : $y}] $x $inst]
+  }
+  set sorted [lsort -integer -index 2 $keyed]
+  set sorted [lsort -integer -index 1 $sorted]
+  set sorted [lsort -integer -index 0 $sorted]
+  return [lmap entry $sorted {
+    lindex $entry 3
+  }]
+}
+
+# Flops of one chain regrouped by clock gate, gates ordered west to east
+proc scan_by_gate {chain first_down} {
+  set groups {}
+  foreach inst $chain {
+    dict lappend groups [scan_clock_gate [$inst findITerm CLK]] $inst
+  }
+  set keyed {}
+  dict for {gate members} $groups {
+    set x_sum 0.0
+    set x_min Inf
+    set y_min Inf
+    set x_max -Inf
+    set y_max -Inf
+    foreach inst $members {
+      lassign [$inst getLocation] x y
+      set x_sum [expr {$x_sum + $x}]
+      set x_min [expr {min($x_min, $x)}]
+      set y_min [expr {min($y_min, $y)}]
+      set x_max [expr {max($x_max, $x)}]
+      set y_max [expr {max($y_max, $y)}]
+    }
+    set area [expr {max(1.0, $x_max - $x_min) * max(1.0, $y_max - $y_min)}]
+    lappend keyed [list [expr {$x_sum / [llength $members]}] \
+      [scan_serpentine $members $x_min $area $first_down]]
+  }
+  set ordered {}
+  foreach entry [lsort -real -index 0 $keyed] {
+    lappend ordered {*}[lindex $entry 1]
+  }
+  return $ordered
 }
 
 # ----------------------------------------------------------------------------
@@ -120,7 +211,7 @@ proc scan_head_net {block port} {
 # ----------------------------------------------------------------------------
 # Stitch
 # ----------------------------------------------------------------------------
-proc scan_stitch {chains report_file {not_last {}}} {
+proc scan_stitch {chains report_file {not_last {}} {by_gate 0}} {
   set db    [ord::get_db]
   set block [ord::get_db_block]
   set core  [$block getCoreArea]
@@ -152,30 +243,13 @@ proc scan_stitch {chains report_file {not_last {}}} {
       utl::error FLW 712 "scan_stitch: no chain for the [llength $members] flops on $clock"
     }
 
-    # Serpentine of vertical strips, in database units. The width sqrt(3A/N)
-    # gives about the shortest chain for N flops spread evenly over an area A.
+    # Serpentine of vertical strips over the core
     set count [llength $members]
     set area  [expr {double([$core dx]) * [$core dy]}]
-    set strip [expr {sqrt(3.0 * $area / $count)}]
     set first_in [$block findBTerm [lindex $ports 0 0]]
     set port_y   [lindex [$first_in getFirstPinLocation] 2]
     set first_down [expr {$port_y > [$core yCenter]}]
-
-    set keyed {}
-    foreach inst $members {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2}]
-      set column [expr {int(($x - [$core xMin]) / $strip)}]
-      set down [expr {($column % 2 == 0) == $first_down}]
-      lappend keyed [list $column [expr {$down ? -$y : $y}] $x $inst]
-    }
-    set sorted  [lsort -integer -index 2 $keyed]
-    set sorted  [lsort -integer -index 1 $sorted]
-    set sorted  [lsort -integer -index 0 $sorted]
-    set ordered [lmap entry $sorted {
-      lindex $entry 3
-    }]
+    set ordered [scan_serpentine $members [$core xMin] $area $first_down]
 
     # Cut into chains
     set chain_count [llength $ports]
@@ -184,6 +258,9 @@ proc scan_stitch {chains report_file {not_last {}}} {
       set first [expr {$c * $count / $chain_count}]
       set last  [expr {($c + 1) * $count / $chain_count - 1}]
       set chain [lrange $ordered $first $last]
+      if {$by_gate} {
+        set chain [scan_by_gate $chain $first_down]
+      }
 
       # Keep a listed instance off the end of the chain
       set end [expr {[llength $chain] - 1}]
@@ -194,6 +271,17 @@ proc scan_stitch {chains report_file {not_last {}}} {
       }
       if {$end != [llength $chain] - 1} {
         set chain [concat [lreplace $chain $end $end] [list [lindex $chain $end]]]
+      }
+
+      # Hops between two clock gates' branches
+      set gate_hops 0
+      set previous ""
+      foreach inst $chain {
+        set gate [scan_clock_gate [$inst findITerm CLK]]
+        if {$previous ne "" && $gate ne $previous} {
+          incr gate_hops
+        }
+        set previous $gate
       }
 
       # SI of each flop from the previous flop's QN
@@ -231,7 +319,7 @@ proc scan_stitch {chains report_file {not_last {}}} {
       $end_cell setPlacementStatus PLACED
 
       puts $report [format "%-8d %-14s %-14s %-10s %6d  %s" $index $in $out $clock $length $end_master]
-      utl::info FLW 713 "scan_stitch: chain $index $in to $out on $clock, $length flops, ends in $end_master"
+      utl::info FLW 713 "scan_stitch: chain $index $in to $out on $clock, $length flops, $gate_hops hops between gates, ends in $end_master"
       incr index
     }
   }

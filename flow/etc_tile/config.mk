@@ -87,7 +87,10 @@ export PRE_CTS_TCL            = $(FLOW_LEVEL)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
-export HOLD_SLACK_MARGIN      = 10
+
+# Sign-off read hold 6 ps under the flow's margin in run 4 (+0.2 ps at FF
+# against 6), and flat timing reads a block's hold another 4 to 6 ps lower.
+export HOLD_SLACK_MARGIN      = 12
 
 # -----------------------------------------------------------------------------
 # Global route
