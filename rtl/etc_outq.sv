@@ -141,9 +141,23 @@ module etc_outq
   logic                   out_clk;
   logic [RESULT_BITS-1:0] out_word;
 
+  logic                   block_out_q;
+
   assign m_blk_valid = out_valid_q & rst_n;
-  assign block_out   = m_blk_valid & m_blk_ready;
   assign pull        = (count_q != '0) & (~out_valid_q | m_blk_ready);
+
+  // The 460 ps input budget of m_blk_ready leaves no room for the credit
+  // and counter adds, so a delivered block is reported one cycle later.
+  // The feeder then returns its credit a cycle late, which only delays it.
+  always_ff @(posedge clk_core) begin
+    if (!rst_n) begin
+      block_out_q <= 1'b0;
+    end else begin
+      block_out_q <= m_blk_valid & m_blk_ready;
+    end
+  end
+
+  assign block_out = block_out_q;
 
   always_ff @(posedge clk_core) begin
     if (!rst_n) begin
@@ -155,15 +169,19 @@ module etc_outq
     end
   end
 
+  // The gate opens on registered state alone, and pull selects the data,
+  // so m_blk_ready reaches no clock-gate enable.
   etc_cg u_out_cg (
     .clk         (clk_core),
-    .enable      (pull | ~rst_n),
+    .enable      ((count_q != '0) | ~rst_n),
     .test_enable (scan_en),
     .gated_clk   (out_clk)
   );
 
   always_ff @(posedge out_clk) begin
-    out_word <= entry_word[read_q];
+    if (pull) begin
+      out_word <= entry_word[read_q];
+    end
   end
 
   assign m_blk_addr = out_word[RESULT_BITS-1:WORD_BITS];
