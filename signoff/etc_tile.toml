@@ -5,6 +5,10 @@
 include = "signoff/etc_tile.limits.toml"
 design  = "designs/etc_tile.json"
 
+# The bench run whose activity gives power: workload, quarter or idle
+[vars]
+test = "workload"
+
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
@@ -101,3 +105,11 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped and stitched by the project's own odb scripts after floorplan and global placement"
+
+# ------------------------------------------------------------------------------
+# Power
+# ------------------------------------------------------------------------------
+# The top's bench drives the tile as dut.u_tile0. The full-rate, quarter-rate
+# and idle runs are selected with -D test=workload, quarter or idle.
+[power]
+workload = "+test=$test"

@@ -1,0 +1,154 @@
+# =============================================================================
+# etc_top.sdc: encoder block constraints, modes func and shift
+# =============================================================================
+
+# Times in ps, capacitances in fF, as in the kit's Liberty.
+
+# -----------------------------------------------------------------------------
+# Mode
+# -----------------------------------------------------------------------------
+# signoff names the mode in SIGNOFF_MODE. The flow reads this file without it,
+# as func with scan_en left free, so that the shift paths get hold repair and
+# scan_en gets its buffer tree.
+set etc_top_mode func
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set etc_top_mode $::env(SIGNOFF_MODE)
+}
+
+# -----------------------------------------------------------------------------
+# Clocks
+# -----------------------------------------------------------------------------
+set etc_top_core_period [dict get {func 925  shift 10000} $etc_top_mode]
+set etc_top_apb_period  [dict get {func 5000 shift 10000} $etc_top_mode]
+
+create_clock -name clk_core -period $etc_top_core_period [get_ports clk_core]
+create_clock -name pclk     -period $etc_top_apb_period  [get_ports pclk]
+
+set_clock_uncertainty -setup 30  [get_clocks clk_core]
+set_clock_uncertainty -setup 150 [get_clocks pclk]
+set_clock_uncertainty -hold  8   [get_clocks {clk_core pclk}]
+
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
+}
+
+# -----------------------------------------------------------------------------
+# Scan enable
+# -----------------------------------------------------------------------------
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  # scan_en holds the mode: 0 selects D in func, 1 selects SI in shift
+  set_case_analysis [dict get {func 0 shift 1} $etc_top_mode] [get_ports scan_en]
+}
+
+# -----------------------------------------------------------------------------
+# Derates
+# -----------------------------------------------------------------------------
+set_timing_derate -early -cell_delay 0.95
+set_timing_derate -early -net_delay  0.95
+set_timing_derate -late  -cell_delay 1.05
+set_timing_derate -late  -net_delay  1.05
+
+# The banks have only a typical view, so their own delays carry 10%.
+set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
+set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
+
+# -----------------------------------------------------------------------------
+# Port drivers and loads
+# -----------------------------------------------------------------------------
+# Every port but scan_en, which is constant in each mode, has the
+# specification's driver, and every output its load.
+set etc_top_driven [get_ports {clk_core pclk rst_core_n presetn
+  s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]
+  m_blk_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
+set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $etc_top_driven
+set_load 5 [all_outputs]
+
+# -----------------------------------------------------------------------------
+# Port budgets
+# -----------------------------------------------------------------------------
+# Budgets count from the mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set etc_top_core [at_mean_arrival clk_core]
+set etc_top_apb  [at_mean_arrival pclk]
+
+# Pixel input, west edge
+set etc_top_pixel_in  [get_ports {s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]}]
+set etc_top_pixel_out [get_ports s_axis_tready]
+
+set_input_delay  {*}$etc_top_core -max 370 $etc_top_pixel_in
+set_input_delay  {*}$etc_top_core -min 0   $etc_top_pixel_in
+set_output_delay {*}$etc_top_core -max 370 $etc_top_pixel_out
+set_output_delay {*}$etc_top_core -min 0   $etc_top_pixel_out
+
+# Block output, east edge
+set etc_top_block_in  [get_ports m_blk_ready]
+set etc_top_block_out [get_ports {m_blk_valid m_blk_data[*] m_blk_addr[*]}]
+
+set_input_delay  {*}$etc_top_core -max 460 $etc_top_block_in
+set_input_delay  {*}$etc_top_core -min 0   $etc_top_block_in
+set_output_delay {*}$etc_top_core -max 460 $etc_top_block_out
+set_output_delay {*}$etc_top_core -min 0   $etc_top_block_out
+
+# APB3, north edge
+set etc_top_apb_in  [get_ports {apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*]}]
+set etc_top_apb_out [get_ports {apb_prdata[*] apb_pready apb_pslverr}]
+
+set_input_delay  {*}$etc_top_apb -max 2500 $etc_top_apb_in
+set_input_delay  {*}$etc_top_apb -min 0    $etc_top_apb_in
+set_output_delay {*}$etc_top_apb -max 2500 $etc_top_apb_out
+set_output_delay {*}$etc_top_apb -min 0    $etc_top_apb_out
+
+# Scan data, north edge. Chain 19 holds the pclk flops, the others clk_core.
+set etc_top_scan_core_in  [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3]
+  scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
+  scan_in[11] scan_in[12] scan_in[13] scan_in[14] scan_in[15] scan_in[16]
+  scan_in[17] scan_in[18]}]
+set etc_top_scan_core_out [get_ports {scan_out[0] scan_out[1] scan_out[2]
+  scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8]
+  scan_out[9] scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]
+  scan_out[15] scan_out[16] scan_out[17] scan_out[18]}]
+set etc_top_scan_apb_in   [get_ports {scan_in[19]}]
+set etc_top_scan_apb_out  [get_ports {scan_out[19]}]
+
+set_input_delay  {*}$etc_top_core -max 2000 $etc_top_scan_core_in
+set_input_delay  {*}$etc_top_core -min 0    $etc_top_scan_core_in
+set_output_delay {*}$etc_top_core -max 2000 $etc_top_scan_core_out
+set_output_delay {*}$etc_top_core -min 0    $etc_top_scan_core_out
+set_input_delay  {*}$etc_top_apb  -max 2000 $etc_top_scan_apb_in
+set_input_delay  {*}$etc_top_apb  -min 0    $etc_top_scan_apb_in
+set_output_delay {*}$etc_top_apb  -max 2000 $etc_top_scan_apb_out
+set_output_delay {*}$etc_top_apb  -min 0    $etc_top_scan_apb_out
+
+if {$etc_top_mode eq "func"} {
+  # The scan data ports carry nothing in func, where a 2000 ps budget cannot
+  # fit a 925 ps cycle. Their setup is timed in shift, and their hold in both.
+  set_false_path -setup -from [get_ports {scan_in[*]}]
+  set_false_path -setup -to   [get_ports {scan_out[*]}]
+}
+
+# -----------------------------------------------------------------------------
+# Crossings between clk_core and pclk
+# -----------------------------------------------------------------------------
+# The clocks are asynchronous. Every crossing is a two-flop synchronizer or
+# held data read under a synchronized toggle, and the held word is stable for
+# at least two cycles of the receiving clock before it is read. A bound of
+# one receiving func period keeps each crossing inside that window in every
+# mode. Hold has no meaning between unrelated edges.
+
+# Control to the core: bounded by one clk_core period, hold not timed
+set_max_delay -ignore_clock_latency 925 -from [get_clocks pclk] -to [get_clocks clk_core]
+set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk_core]
+
+# Status to the APB side: bounded by one pclk period, hold not timed
+set_max_delay -ignore_clock_latency 5000 -from [get_clocks clk_core] -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk_core] -to [get_clocks pclk]
+
+# -----------------------------------------------------------------------------
+# Asynchronous resets
+# -----------------------------------------------------------------------------
+# Each reset port reaches only the asynchronous pins of its two-flop
+# synchronizers, one in each clock domain. Assertion is asynchronous, and
+# release is retimed by the synchronizer, so the port has no hold relation to
+# either clock. The bound of one clk_core period keeps the reset net short.
+set_max_delay -ignore_clock_latency 925 -from [get_ports {rst_core_n presetn}]
+set_false_path -hold -from [get_ports {rst_core_n presetn}]

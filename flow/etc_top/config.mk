@@ -1,0 +1,126 @@
+# =============================================================================
+# config.mk: ORFS settings of the encoder block
+# =============================================================================
+
+export DESIGN_NAME   = etc_top
+export PLATFORM      = asap7
+export PROJECT_ROOT ?= $(realpath $(dir $(DESIGN_CONFIG))/../..)
+export FLOW_COMMON   = $(PROJECT_ROOT)/flow/common
+export FLOW_LEVEL    = $(PROJECT_ROOT)/flow/etc_top
+
+# -----------------------------------------------------------------------------
+# Sources and constraints
+# -----------------------------------------------------------------------------
+export VERILOG_FILES = $(addprefix $(PROJECT_ROOT)/rtl/, \
+                         etc_pkg.sv etc_cg.sv etc_reset_sync.sv etc_sync2.sv \
+                         etc_handshake.sv etc_apb.sv etc_bank.sv etc_stager.sv \
+                         etc_feeder.sv etc_outq.sv etc_top.sv)
+export SDC_FILE      = $(PROJECT_ROOT)/constraints/etc_top.sdc
+
+# ORFS drops SDC_FILE after synthesis; the repair after the clock tree reads
+# the constraints again under this name.
+export LEVEL_SDC     = $(SDC_FILE)
+
+# -----------------------------------------------------------------------------
+# Macros
+# -----------------------------------------------------------------------------
+# The tile enters as its abstract: LEF and one Liberty view a corner. The
+# banks have the kit's single typical view at every corner.
+TILE_VIEWS          ?= $(PROJECT_ROOT)/build/flow/etc_tile/abstract
+export TILE_LEF      = $(TILE_VIEWS)/etc_tile.lef
+export BANK_LEF      = $(PLATFORM_DIR)/lef/fakeram_256x128.lef
+export BANK_LIB      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
+
+export ADDITIONAL_LEFS = $(BANK_LEF) $(TILE_LEF)
+export ADDITIONAL_LIBS = $(BANK_LIB) $(TILE_VIEWS)/etc_tile_slow.lib
+
+# -----------------------------------------------------------------------------
+# Synthesis
+# -----------------------------------------------------------------------------
+export SYNTH_HDL_FRONTEND     = slang
+export SYNTH_SCRIPT           = $(FLOW_COMMON)/synth.tcl
+export POST_SYNTH_TCL         = $(FLOW_COMMON)/cell_count.tcl
+export SYNTH_ARGS             = -noabc
+export ADDER_MAP_FILE         =
+export ABC_AREA               = 0
+export ABC_CLOCK_PERIOD_IN_PS = 925
+export CORNER                 = WC
+
+# RVT first: flops, clock gates, clock buffers, ties and taps are RVT.
+export ASAP7_USE_VT           = RVT LVT SLVT
+
+# -----------------------------------------------------------------------------
+# Corners for repair
+# -----------------------------------------------------------------------------
+export CORNERS                = slow fast
+export SLOW_LIB_FILES         = $(WC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/etc_tile_slow.lib
+export FAST_LIB_FILES         = $(BC_NLDM_LIB_FILES) $(BANK_LIB) $(TILE_VIEWS)/etc_tile_fast.lib
+
+# -----------------------------------------------------------------------------
+# Floorplan
+# -----------------------------------------------------------------------------
+# floorplan.tcl sizes the die before ORFS initializes it: two rows of four
+# tiles with channels of at most TOP_CHANNEL between them, and a spine whose
+# height brings the top's cells after the scan swap, the banks and the tile
+# outlines to TOP_UTILIZATION of the core.
+export TOP_UTILIZATION        = 56
+export TOP_CHANNEL            = 10
+
+# The spine holds the 84 um banks with rows of 6 um above and below them.
+export TOP_SPINE_MIN          = 96.12
+export PRE_FLOORPLAN_TCL      = $(FLOW_LEVEL)/floorplan.tcl
+export FOOTPRINT_TCL          = $(FLOW_LEVEL)/pins.tcl
+export POST_FLOORPLAN_TCL     = $(FLOW_LEVEL)/post_floorplan.tcl
+export MACRO_PLACEMENT_TCL    = $(FLOW_LEVEL)/macros.tcl
+export PDN_TCL                = $(FLOW_LEVEL)/pdn.tcl
+
+# M5 and M7 power straps as width, pitch, the centre of the first VSS strap
+# and the distance from VSS to VDD, in um of die coordinates. pdn.tcl draws
+# them and pins.tcl keeps the north pins clear of them.
+export TOP_M5_STRAP           = 0.12 5.4 0.732 0.192
+export TOP_M7_STRAP           = 0.544 10.8 2.7 5.4
+
+# Bank pin channels are 8 um wide, so rows stop 0.54 um from a macro.
+export TOP_BANK_CHANNEL       = 8.0
+export TOP_STAGER_WIDTH       = 10.8
+export MACRO_ROWS_HALO_X      = 0.54
+export MACRO_ROWS_HALO_Y      = 0.54
+
+export MIN_ROUTING_LAYER      = M2
+export MAX_ROUTING_LAYER      = M7
+
+# -----------------------------------------------------------------------------
+# Scan
+# -----------------------------------------------------------------------------
+# Chains as scan_in:scan_out:clock port. Chains 0 to 15 are inside the tiles.
+export SCAN_ENABLE_PORT       = scan_en
+export SCAN_CHAINS            = scan_in[16]:scan_out[16]:clk_core \
+                                scan_in[17]:scan_out[17]:clk_core \
+                                scan_in[18]:scan_out[18]:clk_core \
+                                scan_in[19]:scan_out[19]:pclk
+
+# -----------------------------------------------------------------------------
+# Placement
+# -----------------------------------------------------------------------------
+export PLACE_DENSITY_LB_ADDON = 0.20
+export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/post_global_place.tcl
+export PRE_DETAIL_PLACE_TCL   = $(FLOW_LEVEL)/pre_detail_place.tcl
+export POST_DETAIL_PLACE_TCL  = $(FLOW_LEVEL)/post_detail_place.tcl
+
+# -----------------------------------------------------------------------------
+# Clock tree and repair
+# -----------------------------------------------------------------------------
+export CTS_BUF_LIST           = BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12_ASAP7_75t_R
+export PRE_CTS_TCL            = $(FLOW_LEVEL)/pre_cts.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
+export SETUP_SLACK_MARGIN     = 0
+export HOLD_SLACK_MARGIN      = 10
+
+# The banks and tiles hang on the register tree after it is built. A bank is
+# clocked TOP_BANK_LEAD ps before its write-side flops, for the banks' hold
+# of about 50 ps. A tile's clock pin leads the column stage by the tile's own
+# insertion delay, which post_cts.tcl reads from its slow view. Each joins a
+# tree buffer within TOP_CLOCK_REACH um.
+export TOP_BANK_LEAD          = 25
+export TOP_CLOCK_REACH        = 80

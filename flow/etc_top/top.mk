@@ -1,0 +1,41 @@
+# =============================================================================
+# top.mk: targets of the encoder block's flow
+# =============================================================================
+
+# Included after flow/flow.mk. Every ORFS stage of the block also runs as
+# flow-etc_top-<target> and saves its database under build/flow/etc_top/.
+#
+#   top-grt              synthesis to global route, stage by stage
+#   top-images-<stem>    pictures of results/.../<stem>.odb in build/flow/etc_top/
+#   top-early            signoff --early on the placed database
+
+TOP_WORK    := $(call flow_work,etc_top)
+TOP_RESULTS := $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)
+
+# Four threads for every run of the block, so that runs repeat exactly
+flow-etc_top-% top-%: FLOW_THREADS = 4
+
+# -----------------------------------------------------------------------------
+# Stages
+# -----------------------------------------------------------------------------
+.PHONY: top-grt
+top-grt:
+	for stage in synth floorplan place cts grt; do \
+	  $(call flow_orfs,etc_top) $$stage || exit 1; \
+	done
+
+# -----------------------------------------------------------------------------
+# Pictures
+# -----------------------------------------------------------------------------
+top-images-%:
+	$(call flow_orfs,etc_top) run OR_ARGS=-gui QT_QPA_PLATFORM=offscreen \
+	  RUN_SCRIPT=$(FLOW_ROOT)/flow/etc_top/images.tcl RUN_LOG_NAME_STEM=images_$* \
+	  IMAGE_DB=$* IMAGE_DIR=$(TOP_WORK)
+
+# -----------------------------------------------------------------------------
+# Early sign-off
+# -----------------------------------------------------------------------------
+.PHONY: top-early
+top-early:
+	cd $(FLOW_ROOT) && signoff run signoff/etc_top.toml \
+	  --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early/etc_top
