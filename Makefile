@@ -66,7 +66,7 @@ tile-early:
 	$(SIGNOFF) run signoff/etc_tile.toml --early $(TILE_RESULTS)/3_place.odb --out build/signoff-early/etc_tile
 
 top-early-synth:
-	$(SIGNOFF) run signoff/etc_top.toml --early build/flow/etc_top/results/asap7/etc_top/$(FLOW_VARIANT)/1_synth.v --out build/signoff-early/etc_top
+	$(SIGNOFF) run signoff/etc_top.toml --early build/flow/etc_top/results/asap7/etc_top/$(FLOW_VARIANT)/1_2_yosys.v --out build/signoff-early/etc_top
 
 # The check must fail on a placement with a cut scan hop and a moved pin.
 check-selftest:

@@ -24,7 +24,7 @@ the fix and the test or run that covers it.
      - A write buffer of three entries. ``s_axis_tready`` is registered and
        falls when two entries are occupied or no slot is free.
      - ``+test=throughput``, ``+test=stalls``
-     - Open
+     - Passed: ``+test=throughput`` and ``+test=stalls`` at 43c9113
    * - DR-2
      - Columns 0 to 1 at gray 40 and 2 to 3 at gray 200 give a flip 0 delta
        of +19. The skipped candidate's stale best sums beat the true
@@ -33,7 +33,7 @@ the fix and the test or run that covers it.
      - The delta-valid bit of each flip travels to ``etc_pack``, which drops
        an invalid differential pair. Table 0 loads without comparison.
      - ``+test=corners``, tile harness
-     - Open
+     - Passed: ``+test=corners`` at 43c9113, tile harness
    * - DR-3
      - Rows 0 to 1 at gray 40 and 2 to 3 at gray 200 skip slots 192 to 255.
        The packer's gate stays off and ``res_valid`` never rises, so output
@@ -42,7 +42,7 @@ the fix and the test or run that covers it.
      - An end-of-block strobe from the slot counter, delayed by the pipeline
        depth, whatever the last slot's validity.
      - ``+test=lone``, ``+test=corners``
-     - Open
+     - Passed: ``+test=lone`` and ``+test=corners`` at 43c9113
    * - DR-4
      - At quarter rate the arriving block meets a stopped clock and stale pin
        registers, and the last block of a burst stops in the lanes.
@@ -51,14 +51,15 @@ the fix and the test or run that covers it.
        block, any valid stage, an unsent result and reset. The pin registers
        have a gate opened by ``feed_valid``.
      - ``+test=quarter``, ``+test=lone``, tile harness
-     - Open
+     - Passed: ``+test=quarter`` and ``+test=lone`` at 43c9113, tile
+       harness
    * - DR-5
      - With blocks n, n + 1 and n + 2 live on one tile, block n is packed
        with block n + 1's colors and address.
      - High
      - A pack snapshot register taken on the end-of-block strobe.
      - ``+test=workload``, ``+test=throughput``, tile harness
-     - Open
+     - Passed: ``+test=workload`` and ``+test=throughput`` at 43c9113
    * - DR-6
      - After power-up or scan shift a closed root gate keeps a random
        ``res_valid`` = 1 through reset, which floods ``etc_outq``.
@@ -66,7 +67,8 @@ the fix and the test or run that covers it.
      - Every ``etc_cg`` enable is ORed with its domain's synchronized reset.
      - signoff gatesim from random and all-ones starts, four-state reset
        simulation
-     - Open
+     - Passed at the tile (sign-off gatesim, tile run 5) and in the four-
+       state reset check of both levels' RTL; top gatesim not run
    * - DR-7
      - A ``tlast`` on beat 100 shifts every later bin by 101 beats when bins
        are counted rather than delimited.
@@ -75,7 +77,7 @@ the fix and the test or run that covers it.
        counted. After beat 255 without ``tlast``, beats are discarded through
        the next ``tlast``.
      - ``+test=malformed``, ``+test=reset_core``, ``+test=apb``
-     - Open
+     - Passed: ``+test=malformed`` and ``+test=reset_core`` at 43c9113
    * - DR-8
      - ``rst_core_n`` alone returns the core's ``PITCH`` and ``ENABLE`` to
        reset values while APB reads the written ones. ``presetn`` alone moves
@@ -86,7 +88,8 @@ the fix and the test or run that covers it.
        reset. An APB transfer during a core reset completes into the master
        copy.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=resets``
-     - Open
+     - Passed: ``+test=reset_core``, ``+test=reset_apb`` and
+       ``+test=resets`` at 43c9113
    * - DR-9
      - With the banks rotated along a 34 um spine, about 1,013 wires cross a
        column boundary against about 937 tracks.
@@ -94,7 +97,8 @@ the fix and the test or run that covers it.
      - The banks stand unrotated under column 0. Only the feed and the
        results, about 600 wires, run along a 99 um spine.
      - First top-level global route, with its congestion map
-     - Open
+     - Passed: top run 16, 0 overflow, 660, 732 and 622 nets against
+       6,516 tracks
    * - DR-10
      - Counting the tiles' cells instead of their outlines gives a
        53,900 um2 die, on which signoff's utilization reads 82%.
@@ -103,14 +107,16 @@ the fix and the test or run that covers it.
        outlines over the core: 56%, about 84,000 um2.
      - Utilization script against signoff's figure at the first top
        placement
-     - Open
+     - Passed: top run 15, 56.52% by the project's script and by signoff;
+       run 16, 56.44% by the script
    * - DR-11
      - The scan swap of about 2,500 flops (SDFHx1, 0.3645 um2, for DFFHQNx1,
        0.2916 um2) takes a tile from 62% to 66%.
      - Medium
      - Outlines are sized from the cell area after the swap.
      - Utilization script at each level after the swap
-     - Open
+     - Passed: tile 61.84% after the swap and taps (tile runs 3 to 5);
+       top 56.0% (run 16)
    * - DR-12
      - A top column stage 2 um from a tile pin register arrives in about
        34 ps against 47 to 54 ps required at the fast corner. About 3,300
@@ -120,7 +126,9 @@ the fix and the test or run that covers it.
        each other at the fast corner. Interface hold cells count in the top's
        budget.
      - Flat-timing script, interface skew and hold report
-     - Open
+     - Open: top run 16 inserts 3,313 hold buffers; the tile clock pins
+       are not yet driven early, and the flat-timing script is not
+       written
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every
@@ -130,7 +138,7 @@ the fix and the test or run that covers it.
      - High
      - Every stage of the strobe's delay line is a term of the root enable.
      - ``+test=lone``
-     - Open
+     - Passed: ``+test=lone`` at 43c9113, tile harness
    * - R-2
      - After a core reset alone, a bin can start before ``PITCH`` and
        ``ENABLE`` are restored. If ``CTRL`` and ``PITCH`` crossed separately,
@@ -140,7 +148,7 @@ the fix and the test or run that covers it.
        ``s_axis_tready`` stays low after a core reset until that refresh
        arrives, and at any bin boundary while ``ENABLE`` is 0.
      - ``+test=reset_core``, ``+test=resets``
-     - Open
+     - Passed: ``+test=reset_core`` and ``+test=resets`` at 43c9113
    * - R-3
      - With zero wait states, an APB write in the release cycles of
        ``presetn`` completes while the registers still sample reset, and is
@@ -149,7 +157,7 @@ the fix and the test or run that covers it.
      - ``apb_pready`` is low while the synchronized ``presetn`` is active,
        including its release cycles.
      - ``+test=reset_apb``
-     - Open
+     - Passed: ``+test=reset_apb`` and ``+test=resets`` at 43c9113
    * - R-4
      - "Nearest with ties up" has several readings that give different
        blocks: rounding off low bits (which needs a clamp at the top level),
@@ -160,7 +168,8 @@ the fix and the test or run that covers it.
        q = floor((S * (2^n - 1) + 1020) / 2040), in the RTL and the model
        alike.
      - Model's exhaustive quantization test, every bit-exact testbench run
-     - Open
+     - Passed: the model's exhaustive quantization test and every bit-
+       exact testbench run at 43c9113
 
 Severity High marks a case that loses, corrupts or stops output. Medium marks
 a case that misses a physical or sign-off target while the function stays

@@ -114,22 +114,22 @@ are listed below.
        0 to 2040 at 4 and 5 bits, equals the exact rational average rounded
        to nearest with ties up, and never exceeds 2^n - 1. The expansions
        equal bit replication.
-     - Planned
+     - Passed (make model-test)
    * - Decoder agreement
      - An independent ETC1 decoder (``model/etc_decode.py``) decodes every
        encoded block. The decoded pixels give exactly the total error that
        the model reports, and the decoded flip, mode, colors and tables are
        the chosen ones.
-     - Planned
+     - Passed (make model-test)
    * - Exhaustive search
      - On sampled blocks of every image kind, a search over every flip, mode,
        pair of tables and index of every pixel finds no lower total. Among
        equal totals, the model's block is the first in the tie order.
-     - Planned
+     - Passed (make model-test)
    * - Vector check
      - ``make vectors-check`` finds the committed cases equal to a fresh
        generation.
-     - Planned
+     - Passed (make vectors-check)
 
 2 Testbench
 ================================================================================
@@ -181,19 +181,19 @@ The twelve runs, and what each one shows, are listed below.
        bit-exact and in order, within 50,000 cycles. This run gives the
        full-rate activity for power.
      - DR-5, R-4
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=quarter``
      - The ``quarter`` case at one beat per 32 cycles. Tiles idle between
        blocks, and every block, including the last of each burst, comes out
        bit-exact. This run gives the quarter-rate activity for power.
      - DR-4
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=idle``
      - ``ENABLE`` set and no beats. ``s_axis_tready`` stays high, no block
        leaves, and ``STATUS`` and ``BLOCKS_OUT`` read 0. This run gives the
        idle activity for power.
      - None
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=throughput``
      - The ``throughput`` case with input always valid and output always
        ready. The feeder reads 8 and 16 blocks back to back while the next
@@ -201,14 +201,14 @@ The twelve runs, and what each one shows, are listed below.
        ``FIGURE pixels_per_cycle`` over the window after the first bin, as
        defined in the specification, section 5.5, and fails below 0.5.
      - DR-1, DR-5
-     - Planned
+     - Passed at 43c9113, 0.5077 pixel per cycle
    * - ``+test=stalls``
      - The ``stalls`` case with random input gaps and random output stalls,
        including a long stall that fills the queue, the tiles and all four
        slots. ``STATUS`` reads ``BUSY`` and ``SLOTS_FULL`` during the stall,
        and every block comes out once the output is ready again.
      - DR-1
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=apb``
      - Reset values, read-back of ``CTRL`` and ``PITCH``, unused bits, writes
        to read-only registers, and every unmapped or unaligned address class
@@ -218,13 +218,13 @@ The twelve runs, and what each one shows, are listed below.
        the write-1-to-clear of ``STATUS.TLAST_ERROR`` with the count kept.
        ``PITCH`` is 960.
      - DR-7
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=malformed``
      - The ``malformed`` case with random input gaps. The good bins come out
        whole, the bin after the missing ``tlast`` is lost, ``TLAST_ERRORS``
        reads 4, and a write of 1 clears ``STATUS.TLAST_ERROR``.
      - DR-7
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=reset_core``
      - ``rst_core_n`` alone for 16 cycles in mid-bin, with a beat offered and
        blocks waiting in the queue. APB reads complete during the reset, and
@@ -232,7 +232,7 @@ The twelve runs, and what each one shows, are listed below.
        rest of the cut bin is dropped and counted, and every later bin comes
        out whole with the ``PITCH`` from the refresh.
      - DR-7, DR-8, R-2
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=reset_apb``
      - ``presetn`` alone for 4 cycles in mid-bin, then a write of ``PITCH``
        in the first cycle after it, which must wait. ``CTRL`` reads 0, the
@@ -240,7 +240,7 @@ The twelve runs, and what each one shows, are listed below.
        the core leaves. After ``ENABLE`` is written again, the rest of the
        stream comes out with the new ``PITCH``.
      - DR-8, R-3
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=resets``
      - From a random start with a bin in flight, each reset at its minimum
        length, alone and together. Each follows a control write, with the
@@ -250,19 +250,19 @@ The twelve runs, and what each one shows, are listed below.
        core holds the next bin at its first beat, and the next bin comes out
        with the expected ``PITCH``.
      - DR-8, R-2
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=corners``
      - The ``corners`` case. Every block comes out bit-exact, including tie
        cases, rejected and accepted deltas after low-error blocks, extremes
        and flat fields. ``PITCH`` 0x800008 exercises address wrap.
      - DR-2, DR-3, R-4
-     - Planned
+     - Passed at 43c9113 (signoff bench)
    * - ``+test=lone``
      - The ``lone`` case with nothing after it. All 64 blocks leave within
        3,000 cycles of the last beat, the last one included, after the
        tile's fixed latency.
      - DR-3, DR-4, R-1
-     - Planned
+     - Passed at 43c9113 (signoff bench)
 
 The requirement to test each reset alone in mid-traffic, with an access in the
 first cycle after it ends, is met by ``+test=reset_core`` and
@@ -303,36 +303,37 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - ``design.json`` is true of the sources, and the RTL and bench keep to
        the portable forms.
      - CI, every landing
-     - Planned
+     - Passed at both levels
    * - bench
      - Every run ends with ``BENCH PASS`` on the RTL, with no
        ``BENCH FAIL``, error or failed assertion. All runs together take
        under 40 s.
      - CI, every landing
-     - Planned
+     - Passed at both levels
    * - mutants
      - The runs catch 26 of 30 mutants over all modules and 14 of 20 in
        control logic.
      - CI, from the first landing whose testbench passes
-     - Planned
+     - Passed: 28 of 30 and 15 of 20 at the top; 26 of 30 and 16 of
+       20 at the tile; 7 survivors open
    * - coverage
      - The runs reach 90% of the RTL's lines and branches.
      - CI, from RTL freeze
-     - Planned
+     - Passed: 100% of lines and branches
    * - gatesim
      - Every run passes on the synthesized and the final netlist, from three
        random starts and from all ones. This covers DR-6.
      - ``make signoff``
-     - Planned
+     - Passed at the tile (run 5); top not run
    * - goals
      - ``FIGURE pixels_per_cycle`` of ``+test=throughput`` is at least 0.5.
      - ``make signoff``
-     - Planned
+     - Top not run
    * - power
      - Power of the final netlist on the activity of ``+test=workload``,
        which is the full-rate figure of section 5.
      - ``make signoff``
-     - Planned
+     - Passed at the tile (run 5, 4.94 mW); top not run
 
 5 Project scripts
 ================================================================================
@@ -353,48 +354,49 @@ are listed below.
        Liberty and the project's clock-gate model, a pattern shifted into
        each of the 20 chains comes out after the chain's length, inverted
        where the chain inverts.
-     - Planned
+     - Passed at the tile (run 5) and on the top's global-route
+       netlist (run 15)
    * - Four-state reset
      - A short Icarus run of the final netlist from an unknown state. After
        both resets at their minimum lengths, no control output
        (``s_axis_tready``, ``m_blk_valid``, ``apb_pready``, ``apb_pslverr``)
        is unknown. This covers DR-6.
-     - Planned
+     - Passed at both levels' RTL
    * - Flat timing
      - The final netlists of both levels linked flat in ``sta`` with each
        level's extracted parasitics. Setup and hold across the tile
        boundary at the slow and fast corners, and the skew of interface
        registers within 10 ps at the fast corner. This covers DR-12.
-     - Planned
+     - Not written
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
        after the scan swap. This covers DR-10 and DR-11.
-     - Planned
+     - Passed: tile run 5, top runs 15 and 16
    * - Floorplan and scan targets
      - The placed design and the flow's settings against the floorplan:
        utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers.
-     - Planned
+     - Passed at the tile (runs 3 to 5); top targets not written
    * - SLVT share
      - SLVT cells over all placed cells of the final netlists of both
        levels, each tile copy counted, at most 32%.
-     - Planned
+     - Tile 14.16% (run 5); top not final
    * - Power ratios
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
        idle at most 15% and quarter rate at most 40% of full rate.
-     - Planned
+     - Tile passed (run 5): idle 4.21%, quarter 27.21%; top not run
    * - IR drop per rail
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each
        level to its own share, 2.0% at the top and 1.0% in a tile.
-     - Planned
+     - Tile passed by signoff ir (run 5, 0.244%); top not run
    * - Clock-path slew
      - If the constraints limit the slew on clock paths, the slew at every
        pin of the clock tree on the final layout, at each corner and mode,
        against that limit.
-     - Planned
+     - Not written
 
 6 Flow runs
 ================================================================================

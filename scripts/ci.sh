@@ -51,6 +51,8 @@ step check_selftest   make check-selftest
 # ------------------------------------------------------------------------------
 # Top synthesis and its early sign-off
 # ------------------------------------------------------------------------------
+# The top reads the tile as a macro: its abstract comes from the placed tile.
+step tile_abstract    make flow-etc_tile-abstract ABSTRACT_SOURCE=3_place
 step top_synth        make flow-etc_top-synth
 step top_early        make top-early-synth
 

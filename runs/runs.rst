@@ -1,0 +1,22 @@
+================================================================================
+Runs
+================================================================================
+
+The table lists every run that decided something, at both levels. Setup WNS
+and TNS are at the slow corner, hold at the fast corner. Figures of a run that
+reached sign-off are sign-off's; the others are the flow's. Records of single
+runs are in ``runs/etc_tile/`` and ``runs/etc_top/``.
+
+======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
+Level   Run  Stage reached   WNS        TNS         Hold      Overflow DRC   Utilization  Core area
+======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
+tile    3    global route    +0.8 ps    0           +10.0 ps  0        n/a   67.5%        5,097.9 um2
+tile    4    sign-off        +22.7 ps   0           +0.2 ps   0        0     64.7%        5,097.9 um2
+tile    5    sign-off (PASS) +14.3 ps   0           +7.1 ps   0        0     64.2%        5,097.9 um2
+top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
+top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
+======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
+
+Top run 15 used a stand-in tile abstract and is an estimate. Top utilization
+is at placement; tile utilization is at the last stage reached. Tile run 3 and
+top runs 15 and 16 are timed with the flow's estimated parasitics.
