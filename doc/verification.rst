@@ -335,6 +335,34 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - ``make signoff``
      - Passed at the tile (run 5, 4.94 mW); top not run
 
+4.1 Surviving mutants
+--------------------------------------------------------------------------------
+
+The CI run at commit d7c0966 (``signoff run signoff/etc_top.toml --only
+lock,design,bench,mutants``) leaves seven survivors of the default draw. None
+is caught by a test yet. The bars are met without them. Each is listed below
+with what it changes.
+
+* Survivor 10 inverts ``scan_en`` at the SE pin of
+  ``u_tile4.u_base.u_sums_cg``, so that gate stays open in ``func``.
+* Survivor 26 holds the reset term of ``u_tile7.u_pin_cg``'s enable at 0, so
+  the pin registers miss the clock edges of reset.
+* Survivor 93 holds the enable of ``u_tile0.u_base.u_levels_cg`` at 1.
+* Survivor 98 inverts ``status_strobe`` at the ``BLOCKS_OUT`` snapshot in
+  ``etc_apb``.
+* Survivor 103 sets ``distance_valid`` of one lane of ``u_tile3`` to 1 in
+  reset.
+* Survivor 104 holds the load of the feed stage in column 1 at 1.
+* Survivor 109 holds ``sum_valid`` at 1 in the accumulator's stage-busy term
+  of ``u_tile0``, which feeds the tile's root-gate enable.
+
+Survivors 10, 26, 93, 104 and 109 change only when a clock gate is open. A
+gate that opens more often changes a port only where a register behind it has
+no load condition of its own and its input moves between loads. This was
+read for the sum and level registers of ``etc_base``, which follow stable
+inputs, but not proved for every case. Survivors 98 and 103 change register
+contents. They are open for a better test.
+
 5 Project scripts
 ================================================================================
 
