@@ -117,10 +117,25 @@ export POST_CTS_TCL           = $(FLOW_LEVEL)/post_cts.tcl
 export SETUP_SLACK_MARGIN     = 0
 export HOLD_SLACK_MARGIN      = 10
 
-# The banks and tiles hang on the register tree after it is built. A bank is
-# clocked TOP_BANK_LEAD ps before its write-side flops, for the banks' hold
-# of about 50 ps. A tile's clock pin leads the column stage by the tile's own
-# insertion delay, which post_cts.tcl reads from its slow view. Each joins a
-# tree buffer within TOP_CLOCK_REACH um.
+# The banks hang on the register tree after it is built, each clocked
+# TOP_BANK_LEAD ps before its write-side flops at the slow corner, for the
+# banks' hold of about 50 ps, from a tree buffer within TOP_CLOCK_REACH um.
+# The tiles hang on a trunk along the spine, each clock pin leading the top
+# flops that meet it by the tile's insertion delay at the fast corner, which
+# post_cts.tcl reads from the tile's fast view, plus TOP_TILE_CLOCK_ADJUST
+# ps. Chain lengths are corrected by measured arrival in up to
+# TOP_CLOCK_ROUNDS rounds.
 export TOP_BANK_LEAD          = 25
 export TOP_CLOCK_REACH        = 80
+export TOP_TILE_CLOCK_ADJUST  = 0
+export TOP_CLOCK_ROUNDS       = 4
+
+# The register tree's delay line after the trunk's split is sized so that
+# the latest tile pin, with no tap buffer, leads its target by this much.
+export TOP_TILE_CLOCK_SLACK   = 10
+
+# -----------------------------------------------------------------------------
+# Global route, detailed route and final report
+# -----------------------------------------------------------------------------
+export POST_GLOBAL_ROUTE_TCL  = $(FLOW_LEVEL)/post_global_route.tcl
+export PRE_FINAL_REPORT_TCL   = $(FLOW_LEVEL)/pre_final_report.tcl

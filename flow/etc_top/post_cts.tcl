@@ -2,24 +2,27 @@
 # post_cts.tcl: macros hung on the register tree, then repair
 # =============================================================================
 
-# Each bank and tile that pre_cts.tcl took off the clock net joins the net of
-# one ungated tree buffer within TOP_CLOCK_REACH um of its clock pin, through
-# a chain of up to eight tap buffers (BUFx4) at the pin where the buffer
-# alone arrives too early. Buffer and chain are the pair whose arrival, at
-# the slow corner, lies nearest the macro's target, with 0.5 ps counted for
-# each um of distance and 2 ps for each tap buffer:
+# The banks hang on the register tree; the tiles hang on a trunk of their
+# own. Both are tuned by measured arrival, in up to TOP_CLOCK_ROUNDS rounds
+# of legalization and estimated parasitics.
 #
-#   bank  mean arrival at the flops that drive its inputs, less
-#         TOP_BANK_LEAD, so that the bank is clocked before its write-side
-#         flops and holds its inputs
-#   tile  mean arrival at the flops that drive its feed pins, less the
-#         tile's own insertion delay, so that the tile's pin registers meet
-#         the column stage; the insertion delay is the mean of the rise
-#         values of min_clock_tree_path and max_clock_tree_path in the
-#         tile's slow Liberty view, and 0 if the view has none
+#   bank  joins one ungated tree buffer within TOP_CLOCK_REACH um through a
+#         chain of tap buffers (BUFx4) at its pin. Target: the mean arrival,
+#         at the slow corner, of the flops that drive its inputs, less
+#         TOP_BANK_LEAD, so that the bank holds its inputs.
+#   tile  joins the trunk. The trunk leaves the register tree's stem at its
+#         buffer nearest the die's centre and runs west and east along the
+#         spine's axis, one BUFx12 at each column. The register tree goes on
+#         from the split through a delay line. Each tile has a chain of tap
+#         buffers at its clock pin, fed from its column's trunk buffer. Target: the mean arrival, at the fast corner, of the
+#         top flops that drive the tile's inputs or take its outputs, less
+#         the tile's own insertion delay to its interface registers (the
+#         max_clock_tree_path of its fast view), plus TOP_TILE_CLOCK_ADJUST.
+#         The last buffer of each chain then takes the size whose arrival
+#         lies nearest the target.
 #
-# Arrivals come from the SDC's at_mean_arrival helpers, read here with the
-# tree built.
+# The target follows the architecture's clock plan: top and tile registers
+# at the interface meet within 10 ps either way at the fast corner.
 
 source $::env(FLOW_COMMON)/repair.tcl
 
@@ -31,14 +34,36 @@ sta::worst_slack_cmd max
 # -----------------------------------------------------------------------------
 # Helpers
 # -----------------------------------------------------------------------------
-# Mean of early and late rise arrival at a pin, slow corner, in ps
-proc clock_arrival_ps {pin_name} {
+# Mean of early and late rise arrival at a pin, in ps
+proc clock_arrival_ps {pin_name {corner slow}} {
   set vertex [lindex [[sta::find_pin $pin_name] vertices] 0]
   set arrivals [::clock_arrival::at_vertex $vertex rise]
-  if {![dict exists $arrivals clk_core slow]} {
+  if {![dict exists $arrivals clk_core $corner]} {
     return ""
   }
-  return [expr {[dict get $arrivals clk_core slow] * 1e12}]
+  return [expr {[dict get $arrivals clk_core $corner] * 1e12}]
+}
+
+# The flops that a net reaches through buffers and inverters, up to four
+# cells deep
+proc clock_sink_flops {net {depth 0}} {
+  set flops {}
+  if {$depth >= 4 || $net eq "NULL"} {
+    return $flops
+  }
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if {[string match SDFH* $master] || [string match DFF* $master]} {
+      if {[[$iterm getMTerm] getName] in {D SI}} {
+        lappend flops $inst
+      }
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      lappend flops {*}[clock_sink_flops [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+    }
+  }
+  return $flops
 }
 
 # The driver of a net, followed back through buffers and inverters to a
@@ -92,23 +117,17 @@ proc clock_ungated {inst} {
   return 0
 }
 
-# Insertion delay of the tile's clock pin in its slow view, in ps
-proc clock_tile_insertion {} {
-  set lib [lsearch -inline -glob $::env(SLOW_LIB_FILES) *etc_tile*]
+# Insertion delay to the tile's last registers in one of its views, in ps
+proc clock_tile_insertion {files} {
+  set lib [lsearch -inline -glob $::env($files) *etc_tile*]
   set channel [open $lib]
   set text [read $channel]
   close $channel
-  set values {}
-  foreach kind {min_clock_tree_path max_clock_tree_path} {
-    set pattern {timing_type\s*:\s*KIND;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}
-    if {[regexp [string map [list KIND $kind] $pattern] $text -> value]} {
-      lappend values $value
-    }
+  set pattern {timing_type\s*:\s*max_clock_tree_path;\s*cell_rise\s*\(scalar\)\s*\{\s*values\s*\(\s*"([0-9.]+)"}
+  if {![regexp $pattern $text -> value]} {
+    utl::error FLW 777 "post_cts: no max_clock_tree_path in $lib"
   }
-  if {![llength $values]} {
-    return 0.0
-  }
-  return [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+  return $value
 }
 
 proc clock_center {iterm} {
@@ -118,9 +137,105 @@ proc clock_center {iterm} {
 }
 
 # -----------------------------------------------------------------------------
-# Candidate tree nodes: ungated clock buffers
+# Chains of tap buffers
 # -----------------------------------------------------------------------------
-set clock_block [ord::get_db_block]
+# ORFS sources this hook inside a procedure: the procedures below share
+# these names as globals.
+global clock_block clock_dbu clock_tap_master clock_chains clock_root clock_split_net
+global clock_delay_master clock_delay_count clock_delay_load
+set clock_block      [ord::get_db_block]
+set clock_dbu        [$clock_block getDbUnitsPerMicron]
+set clock_tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set clock_chains     {}
+
+proc clock_place {inst x y} {
+  $inst setLocation [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]
+  $inst setPlacementStatus PLACED
+}
+
+# A chain of taps buffers from net source to the macro's pin at (x, y);
+# returns the chain's record {stem source iterm x y taps}
+proc clock_chain_build {stem source iterm x y taps} {
+  set net $source
+  for {set tap 0} {$tap < $taps} {incr tap} {
+    set buffer [odb::dbInst_create $::clock_block $::clock_tap_master ${stem}_$tap]
+    clock_place $buffer $x $y
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $::clock_block ${stem}_$tap]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+  }
+  $iterm connect $net
+  return [list $stem $source $iterm $x $y $taps]
+}
+
+proc clock_chain_remove {chain} {
+  lassign $chain stem source iterm x y taps
+  $iterm disconnect
+  for {set tap 0} {$tap < $taps} {incr tap} {
+    odb::dbInst_destroy [$::clock_block findInst ${stem}_$tap]
+    odb::dbNet_destroy [$::clock_block findNet ${stem}_$tap]
+  }
+}
+
+proc clock_chain_pin {chain} {
+  lassign $chain stem source iterm
+  return "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+}
+
+proc clock_refresh {} {
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
+  sta::worst_slack_cmd max
+}
+
+# Mean arrival, at one corner, of a list of flops' clock pins
+proc clock_mean_arrival {flops corner} {
+  set sum 0.0
+  set count 0
+  foreach flop $flops {
+    set arrival [clock_arrival_ps [$flop getName]/CLK $corner]
+    if {$arrival eq ""} continue
+    set sum [expr {$sum + $arrival}]
+    incr count
+  }
+  if {!$count} {
+    return ""
+  }
+  return [expr {$sum / $count}]
+}
+
+# Chain lengths by measured arrival: each round re-reads the targets, since
+# new clock loads move the tree's arrivals too. Entries are
+# {chain_index corner target_script}; step is a tap buffer's delay there.
+proc clock_tune {entries steps rounds} {
+  for {set round 0} {$round < $rounds} {incr round} {
+    set changed 0
+    foreach entry $entries {
+      lassign $entry index corner target_script
+      set chain  [lindex $::clock_chains $index]
+      lassign $chain stem source iterm x y taps
+      set target [uplevel #0 $target_script]
+      set pin    [clock_arrival_ps [clock_chain_pin $chain] $corner]
+      set step   [dict get $steps $corner]
+      set add    [expr {round(($target - $pin) / $step)}]
+      set new    [expr {max(0, min(12, $taps + $add))}]
+      if {$new != $taps} {
+        clock_chain_remove $chain
+        lset ::clock_chains $index [clock_chain_build $stem $source $iterm $x $y $new]
+        set changed 1
+      }
+    }
+    if {!$changed} break
+    clock_refresh
+  }
+}
+
+# -----------------------------------------------------------------------------
+# Banks on the register tree
+# -----------------------------------------------------------------------------
+# Candidate nodes: ungated tree buffers
 set clock_nodes {}
 foreach inst [$clock_block getInsts] {
   if {![string match clkbuf_* [$inst getName]]} continue
@@ -133,55 +248,36 @@ foreach inst [$clock_block getInsts] {
 }
 utl::info FLW 773 "post_cts: [llength $clock_nodes] ungated tree buffers"
 
-# -----------------------------------------------------------------------------
-# Hang each macro
-# -----------------------------------------------------------------------------
-set clock_insertion [clock_tile_insertion]
-utl::info FLW 775 [format "post_cts: tile insertion delay %.1f ps" $clock_insertion]
-
 # At the slow corner a tap buffer adds about 44 ps, and the macro's pin and
-# wire about 10 ps more, as measured on this tree.
-set clock_stage      44.0
-set clock_load       10.0
-set clock_tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
-set clock_dbu        [$clock_block getDbUnitsPerMicron]
-set clock_hung       {}
-
+# wire about 10 ps more, as measured on this tree. These set the first
+# chain; the rounds correct it.
+set clock_stage 44.0
+set clock_load  10.0
+set clock_entries {}
+set clock_macros_kept {}
 foreach entry $::clock_macros {
   lassign $entry inst_name pin_name net_name
+  if {$pin_name ne "clk"} {
+    lappend clock_macros_kept $entry
+    continue
+  }
   set inst  [$clock_block findInst $inst_name]
   set iterm [$inst findITerm $pin_name]
-  if {$pin_name eq "clk"} {
-    set inputs [lmap term [$inst getITerms] {
-      if {[$term isInputSignal] && [[$term getMTerm] getName] ne "clk"} { set term } else continue
-    }]
-    set lead $::env(TOP_BANK_LEAD)
-  } else {
-    set inputs [lmap term [$inst getITerms] {
-      if {[string match feed_* [[$term getMTerm] getName]] && [$term isInputSignal]} { set term } else continue
-    }]
-    set lead $clock_insertion
-  }
-
-  # Target from the flops that drive the macro
-  set sum 0.0
-  set count 0
-  set seen {}
-  foreach input $inputs {
+  set flops {}
+  foreach input [$inst getITerms] {
+    if {![$input isInputSignal] || [[$input getMTerm] getName] eq "clk"} continue
     set flop [clock_source_flop [$input getNet]]
-    if {$flop eq "" || [dict exists $seen [$flop getName]]} continue
-    dict set seen [$flop getName] 1
-    set arrival [clock_arrival_ps [$flop getName]/CLK]
-    if {$arrival eq ""} continue
-    set sum [expr {$sum + $arrival}]
-    incr count
+    if {$flop ne "" && $flop ni $flops} {
+      lappend flops $flop
+    }
   }
-  if {!$count} {
+  if {![llength $flops]} {
     utl::error FLW 774 "post_cts: no clocked flop drives $inst_name"
   }
-  set target [expr {$sum / $count - $lead}]
+  set ::clock_flops($inst_name) $flops
+  set target_script [list expr "\[clock_mean_arrival \$::clock_flops($inst_name) slow\] - $::env(TOP_BANK_LEAD)"]
+  set target [uplevel #0 $target_script]
 
-  # The node and number of tap buffers whose arrival comes nearest the target
   lassign [clock_center $iterm] px py
   set best ""
   set best_cost 1e30
@@ -193,47 +289,254 @@ foreach entry $::clock_macros {
     set cost [expr {abs($arrival + $clock_load + $taps * $clock_stage - $target) \
                     + 0.5 * $distance + 2 * $taps}]
     if {$cost < $best_cost} {
-      set best [list $output $arrival $taps $distance]
+      set best [list $output $taps]
       set best_cost $cost
     }
   }
   if {$best eq ""} {
     utl::error FLW 776 "post_cts: no ungated tree buffer within $::env(TOP_CLOCK_REACH) um of $inst_name"
   }
+  lassign $best output taps
+  lappend clock_chains [clock_chain_build "clock_tap_[string map {. _} $inst_name]" \
+    [$output getNet] $iterm $px $py $taps]
+  lappend clock_entries [list [expr {[llength $clock_chains] - 1}] slow $target_script]
+}
 
-  # A chain of tap buffers at the clock pin, or the node's net itself
-  lassign $best output arrival taps distance
-  set net [$output getNet]
-  set stem "clock_tap_[string map {. _} $inst_name]"
-  for {set tap 0} {$tap < $taps} {incr tap} {
-    set buffer [odb::dbInst_create $clock_block $clock_tap_master ${stem}_$tap]
-    $buffer setLocation [expr {round($px * $clock_dbu)}] [expr {round($py * $clock_dbu)}]
-    $buffer setPlacementStatus PLACED
+# -----------------------------------------------------------------------------
+# Trunk for the tiles
+# -----------------------------------------------------------------------------
+set clock_trunk_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+set clock_port   [$clock_block findBTerm clk_core]
+set clock_root   [$clock_port getNet]
+set port_box     [$clock_port getBBox]
+set clock_axis_y [ord::dbu_to_microns [expr {([$port_box yMin] + [$port_box yMax]) / 2}]]
+
+# Columns: tiles grouped by the x of their clock pins
+set clock_columns {}
+foreach entry $clock_macros_kept {
+  lassign $entry inst_name pin_name net_name
+  set iterm [[$clock_block findInst $inst_name] findITerm $pin_name]
+  lassign [clock_center $iterm] px py
+  dict lappend clock_columns [format %.1f $px] $inst_name
+}
+
+# A trunk buffer at a column's x on the axis, moved east of any macro
+# that covers that spot
+proc clock_trunk_x {x y} {
+  foreach inst [$::clock_block getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    set x0 [ord::dbu_to_microns [$box xMin]]
+    set x1 [ord::dbu_to_microns [$box xMax]]
+    set y0 [ord::dbu_to_microns [$box yMin]]
+    set y1 [ord::dbu_to_microns [$box yMax]]
+    if {$x >= $x0 - 1 && $x <= $x1 + 1 && $y >= $y0 - 1 && $y <= $y1 + 1} {
+      return [clock_trunk_x [expr {$x1 + 2.0}] $y]
+    }
+  }
+  return $x
+}
+
+# The register tree's stem: the single-load buffers from clk_core to the
+# first branching buffer. Its buffer nearest the die's centre is the split:
+# the trunk leaves it west and east, and the register tree goes on through a
+# delay line that lets the tile pins lead the top flops.
+proc clock_stem {} {
+  set stem {}
+  set net $::clock_root
+  while {1} {
+    set loads [lmap t [$net getITerms] { if {[$t isInputSignal]} { set t } else continue }]
+    if {[llength $loads] != 1} break
+    set inst [[lindex $loads 0] getInst]
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} break
+    lappend stem $inst
+    set net [[$inst findITerm Y] getNet]
+  }
+  return $stem
+}
+set clock_die_x [ord::dbu_to_microns [expr {([[$clock_block getDieArea] xMin] + [[$clock_block getDieArea] xMax]) / 2}]]
+set clock_split ""
+set clock_split_distance 1e30
+foreach inst [clock_stem] {
+  set distance [expr {abs([ord::dbu_to_microns [lindex [$inst getLocation] 0]] - $clock_die_x)}]
+  if {$distance < $clock_split_distance} {
+    set clock_split $inst
+    set clock_split_distance $distance
+  }
+}
+if {$clock_split eq ""} {
+  utl::error FLW 779 "post_cts: clk_core has no buffered stem to split"
+}
+set clock_split_net [[$clock_split findITerm Y] getNet]
+lassign [$clock_split getLocation] split_x split_y
+set split_x [ord::dbu_to_microns $split_x]
+set split_y [ord::dbu_to_microns $split_y]
+utl::info FLW 780 [format "post_cts: trunk splits at %s (%.1f, %.1f) um" [$clock_split getName] $split_x $split_y]
+
+# The register tree's side of the split: every load of the split's net, which
+# moves behind the delay line
+set clock_delay_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
+set clock_delay_count 0
+set clock_delay_load [lmap t [$clock_split_net getITerms] { if {[$t isInputSignal]} { set t } else continue }]
+
+# The register tree's delay line: count buffers between the split and its
+# former loads
+proc clock_delay_set {count x y} {
+  foreach load $::clock_delay_load {
+    $load disconnect
+  }
+  for {set index 0} {$index < $::clock_delay_count} {incr index} {
+    odb::dbInst_destroy [$::clock_block findInst clock_delay_$index]
+    odb::dbNet_destroy [$::clock_block findNet clock_delay_$index]
+  }
+  set net $::clock_split_net
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [odb::dbInst_create $::clock_block $::clock_delay_master clock_delay_$index]
+    clock_place $buffer $x $y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $clock_block ${stem}_$tap]
+    set net [odb::dbNet_create $::clock_block clock_delay_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
-  $iterm connect $net
-  lappend clock_hung [list $inst_name $pin_name $target $arrival $taps \
-    [[$output getInst] getName] $distance]
+  foreach load $::clock_delay_load {
+    $load connect $net
+  }
+  set ::clock_delay_count $count
+}
+# Trunk buffers west and east of the split, one a column, each driven by
+# its neighbour towards the split
+set clock_trunk {}
+set west [lsort -real -decreasing [lmap x [dict keys $clock_columns] { if {$x < $split_x} { set x } else continue }]]
+set east [lsort -real -increasing [lmap x [dict keys $clock_columns] { if {$x >= $split_x} { set x } else continue }]]
+set index 0
+foreach side [list $west $east] {
+  set net $clock_split_net
+  foreach column $side {
+    set buffer [odb::dbInst_create $clock_block $clock_trunk_master clock_trunk_$index]
+    clock_place $buffer [clock_trunk_x $column $clock_axis_y] $clock_axis_y
+    [$buffer findITerm A] connect $net
+    set net [odb::dbNet_create $clock_block clock_trunk_$index]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    dict set clock_trunk $column $net
+    incr index
+  }
 }
 
-# Supply and legal places for the tap buffers, then the arrival that each
-# macro gets
-global_connect
-detailed_placement
-estimate_parasitics -placement
-sta::worst_slack_cmd max
+set clock_fast_insertion [expr {[clock_tile_insertion FAST_LIB_FILES] + $::env(TOP_TILE_CLOCK_ADJUST)}]
+utl::info FLW 775 [format "post_cts: tile insertion delay %.1f ps at the fast corner, adjust included" \
+  $clock_fast_insertion]
 
+dict for {column tiles} $clock_columns {
+  foreach inst_name $tiles {
+    set inst  [$clock_block findInst $inst_name]
+    set iterm [$inst findITerm clk_core]
+    set flops {}
+    foreach term [$inst getITerms] {
+      if {[$term isInputSignal] && [string match feed_* [[$term getMTerm] getName]]} {
+        set flop [clock_source_flop [$term getNet]]
+        if {$flop ne "" && $flop ni $flops} {
+          lappend flops $flop
+        }
+      } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
+        foreach flop [clock_sink_flops [$term getNet]] {
+          if {$flop ni $flops} {
+            lappend flops $flop
+          }
+        }
+      }
+    }
+    if {![llength $flops]} {
+      utl::error FLW 778 "post_cts: no top flop meets $inst_name"
+    }
+    set ::clock_flops($inst_name) $flops
+    set target_script [list expr "\[clock_mean_arrival \$::clock_flops($inst_name) fast\] - $clock_fast_insertion"]
+
+    # Chain at the pin, on the spine's side of the tile
+    lassign [clock_center $iterm] px py
+    set py [expr {$py < $clock_axis_y ? $py + 2.0 : $py - 2.0}]
+    lappend clock_chains [clock_chain_build "clock_tap_$inst_name" [dict get $clock_trunk $column] \
+      $iterm $px $py 0]
+    lappend clock_entries [list [expr {[llength $clock_chains] - 1}] fast $target_script]
+  }
+}
+
+clock_refresh
+
+# Delay line: long enough that the latest tile pin, with no tap buffer,
+# arrives TOP_TILE_CLOCK_SLACK ps ahead of its target at the fast corner.
+# A delay buffer adds about 16 ps there; two rounds correct the estimate.
+set clock_delay_step 16.0
+for {set round 0} {$round < 2} {incr round} {
+  set deficit -1e30
+  foreach entry $clock_entries {
+    lassign $entry index corner target_script
+    if {$corner ne "fast"} continue
+    set chain [lindex $clock_chains $index]
+    set late [expr {[clock_arrival_ps [clock_chain_pin $chain] fast] - [uplevel #0 $target_script]}]
+    set deficit [expr {max($deficit, $late)}]
+  }
+  set count [expr {max(0, $clock_delay_count + int(ceil(($deficit + $::env(TOP_TILE_CLOCK_SLACK)) / $clock_delay_step)))}]
+  utl::info FLW 781 [format "post_cts: latest tile pin %.1f ps after its target; delay line of %d buffers" $deficit $count]
+  if {$count == $clock_delay_count} break
+  clock_delay_set $count $split_x $split_y
+  clock_refresh
+}
+
+clock_tune $clock_entries {slow 44.0 fast 20.0} $::env(TOP_CLOCK_ROUNDS)
+
+# -----------------------------------------------------------------------------
+# Last buffer of each tile chain: the size nearest the target
+# -----------------------------------------------------------------------------
+set clock_sizes {BUFx2_ASAP7_75t_R BUFx3_ASAP7_75t_R BUFx4_ASAP7_75t_R BUFx4f_ASAP7_75t_R
+  BUFx5_ASAP7_75t_R BUFx6f_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx10_ASAP7_75t_R BUFx12_ASAP7_75t_R
+  HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+foreach entry $clock_entries {
+  lassign $entry index corner target_script
+  if {$corner ne "fast"} continue
+  set chain [lindex $clock_chains $index]
+  lassign $chain stem source iterm x y taps
+  if {!$taps} continue
+  set last   [$clock_block findInst ${stem}_[expr {$taps - 1}]]
+  set target [uplevel #0 $target_script]
+  set best   ""
+  set best_error 1e30
+  foreach size $clock_sizes {
+    set master [[ord::get_db] findMaster $size]
+    if {$master eq "NULL"} continue
+    $last swapMaster $master
+    set error [expr {abs([clock_arrival_ps [clock_chain_pin $chain] fast] - $target)}]
+    if {$error < $best_error} {
+      set best $master
+      set best_error $error
+    }
+  }
+  $last swapMaster $best
+}
+clock_refresh
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
 set clock_report [open $::env(REPORTS_DIR)/clock_macros.txt w]
-puts $clock_report [format "%-16s %8s %8s %-32s %5s %8s %8s" \
-  macro target node_ps node taps dist_um pin_ps]
-foreach entry $clock_hung {
-  lassign $entry inst_name pin_name target arrival taps node distance
-  puts $clock_report [format "%-16s %8.1f %8.1f %-32s %5d %8.1f %8.1f" $inst_name $target \
-    $arrival $node $taps $distance [clock_arrival_ps $inst_name/$pin_name]]
+puts $clock_report [format "%-16s %-6s %9s %9s %5s %-22s %9s" \
+  macro corner target_ps pin_ps taps source last_cell]
+foreach entry $clock_entries {
+  lassign $entry index corner target_script
+  set chain [lindex $clock_chains $index]
+  lassign $chain stem source iterm x y taps
+  set last [expr {$taps ? [[[$clock_block findInst ${stem}_[expr {$taps - 1}]] getMaster] getName] : "-"}]
+  puts $clock_report [format "%-16s %-6s %9.1f %9.1f %5d %-22s %9s" [[$iterm getInst] getName] $corner \
+    [uplevel #0 $target_script] [clock_arrival_ps [clock_chain_pin $chain] $corner] $taps \
+    [$source getName] $last]
 }
+dict for {column net} $clock_trunk {
+  set driver [lindex [lmap t [$net getITerms] { if {[$t isOutputSignal]} { set t } else continue }] 0]
+  puts $clock_report [format "trunk at x %6s um: %s, slow %.1f ps, fast %.1f ps" $column [$net getName] \
+    [clock_arrival_ps [[$driver getInst] getName]/Y slow] [clock_arrival_ps [[$driver getInst] getName]/Y fast]]
+}
+puts $clock_report [format "register tree delay line: %d x %s after %s" $clock_delay_count \
+  [$clock_delay_master getName] [$clock_split getName]]
 close $clock_report
 puts [exec cat $::env(REPORTS_DIR)/clock_macros.txt]
 
