@@ -52,6 +52,8 @@ coverage:
 -include flow/flow.mk
 -include flow/etc_top/top.mk
 -include scripts/checks.mk
+-include scripts/bumps.mk
+-include scripts/flat.mk
 
 clean:
 	rm -rf build/*
@@ -76,3 +78,32 @@ check-selftest:
 	else \
 	  echo "check-selftest: the floorplan check failed the damaged placement, as it must"; \
 	fi
+
+# ------------------------------------------------------------------------------
+# Full rebuild and sign-off
+# ------------------------------------------------------------------------------
+# Every result from a clean checkout, in order: the tile to GDS, its abstract
+# (one corner a session), its sign-off; the top to GDS, the bump field
+# against the top's floorplan, the top's sign-off; then the project's own
+# measurements on the final netlists. Both sign-off runs compare their
+# figures with runs/signoff.csv; signoff-record writes them instead.
+SIGNOFF_RECORD ?=
+
+.PHONY: signoff signoff-tile signoff-top signoff-record measurements
+signoff: signoff-tile signoff-top measurements
+
+signoff-tile:
+	$(MAKE) flow-etc_tile-finish
+	$(MAKE) flow-etc_tile-abstract ABSTRACT_SOURCE=6_final
+	$(SIGNOFF) run signoff/etc_tile.toml -j $(JOBS) $(SIGNOFF_RECORD)
+
+signoff-top:
+	$(MAKE) flow-etc_top-finish
+	$(MAKE) bumps-check
+	$(SIGNOFF) run signoff/etc_top.toml -j $(JOBS) $(SIGNOFF_RECORD)
+
+measurements:
+	$(MAKE) flat-timing clock-report checks
+
+signoff-record:
+	$(MAKE) signoff SIGNOFF_RECORD=--record

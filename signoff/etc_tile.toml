@@ -2,7 +2,7 @@
 # etc_tile.toml: sign-off configuration of the encoder tile
 # ==============================================================================
 
-include = "signoff/etc_tile.limits.toml"
+include = ["signoff/etc_tile.limits.toml", "signoff/etc_tile.bumps.toml"]
 design  = "designs/etc_tile.json"
 
 # The bench run whose activity gives power: workload, quarter or idle
@@ -111,5 +111,11 @@ reason = "scan flops are swapped and stitched by the project's own odb scripts a
 # ------------------------------------------------------------------------------
 # The top's bench drives the tile as dut.u_tile0. The full-rate, quarter-rate
 # and idle runs are selected with -D test=workload, quarter or idle.
+#
+# The top feeds the tile through the vias of its M7 straps on the tile's M6
+# pins, so the drop inside the tile is measured from those vias. The straps'
+# 10.8 um pitch puts the vias of each column of copies at its own offset.
+# signoff/etc_tile.bumps.toml (make bumps) gives each net the vias of the
+# column with its largest drop: VDD from u_tile7's column, VSS from u_tile4's.
 [power]
 workload = "+test=$test"
