@@ -338,30 +338,84 @@ in ``+test=workload``. The checks that apply to verification are listed below.
 4.1 Surviving mutants
 --------------------------------------------------------------------------------
 
-The CI run at commit d7c0966 (``signoff run signoff/etc_top.toml --only
-lock,design,bench,mutants``) leaves seven survivors of the default draw. None
-is caught by a test yet. The bars are met without them. Each is listed below
-with what it changes.
+With the testbench of section 2, the mutants check at the top (``signoff run
+signoff/etc_top.toml --only lock,design,bench,mutants``) catches 28 of 30
+mutants over all modules and 16 of 20 in control logic, against bars of 26
+and 14. The seven survivors of the run at commit d7c0966 keep their numbers
+in this draw. Survivor 98 is now caught, and six remain.
 
-* Survivor 10 inverts ``scan_en`` at the SE pin of
-  ``u_tile4.u_base.u_sums_cg``, so that gate stays open in ``func``.
-* Survivor 26 holds the reset term of ``u_tile7.u_pin_cg``'s enable at 0, so
-  the pin registers miss the clock edges of reset.
-* Survivor 93 holds the enable of ``u_tile0.u_base.u_levels_cg`` at 1.
-* Survivor 98 inverts ``status_strobe`` at the ``BLOCKS_OUT`` snapshot in
-  ``etc_apb``.
-* Survivor 103 sets ``distance_valid`` of one lane of ``u_tile3`` to 1 in
-  reset.
-* Survivor 104 holds the load of the feed stage in column 1 at 1.
-* Survivor 109 holds ``sum_valid`` at 1 in the accumulator's stage-busy term
-  of ``u_tile0``, which feeds the tile's root-gate enable.
+Survivor 98 inverts ``status_strobe`` at the ``BLOCKS_OUT`` snapshot in
+``etc_apb``. The ``pclk`` copy then takes the held word in every cycle without
+a transfer, so it shows the core's count before any status transfer has
+arrived. ``+test=reset_apb`` lets eight blocks leave before ``presetn``, and
+reads ``BLOCKS_OUT`` in the access right after the first one that follows
+``presetn``. That read must return 0. The copy reads 0 until the next status
+transfer (the Sarcolite-ETC specification, section 7.5), and the receiver's
+synchronizer of that transfer leaves reset only with the release cycles
+(section 8.1). On the mutant the read returns 8 and the run fails. The check
+passed at 24 ``pclk`` phases on the design and failed at all 24 on the
+mutant.
 
-Survivors 10, 26, 93, 104 and 109 change only when a clock gate is open. A
-gate that opens more often changes a port only where a register behind it has
-no load condition of its own and its input moves between loads. This was
-read for the sum and level registers of ``etc_base``, which follow stable
-inputs, but not proved for every case. Survivors 98 and 103 change register
-contents. They are open for a better test.
+The other six survivors change no port of ``etc_top``. Each changes only the
+clocking of registers whose inputs hold, or a valid bit whose data is loaded
+again before use. The check's proof of equivalence does not finish on the
+whole design. The testbench cannot see these registers either, because
+``signoff`` fails its design check (item ``bench/inside``) on any reference
+into ``dut``. The table below gives each survivor, why no port changes, and
+the check of the tile harness (section 3) that fails on it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 26 38 28
+
+   * - Survivor
+     - Change
+     - Why no port changes
+     - Check that fails
+   * - 10
+     - SE of ``u_tile4.u_base.u_sums_cg`` inverted, so the gate is open in
+       ``func`` whenever the root clock runs
+     - The sum registers reload the pin registers, which change only on a
+       hand-off. The hand-off loads the sums one cycle later in any case.
+     - Harness: base sums gate open at an edge with no load (the
+       specification, section 6)
+   * - 26
+     - Reset term of the enable of ``u_tile7.u_pin_cg`` held at 0
+     - The pin registers have no reset, and every hand-off loads them before
+       their use.
+     - Harness: pin gate closed at an edge of reset (section 6.5)
+   * - 93
+     - Enable of ``u_tile0.u_base.u_levels_cg`` held at 1
+     - The level registers reload from sums that change only on a hand-off,
+       one cycle before the levels load in any case.
+     - Harness: base levels gate open at an edge with no load (section 6)
+   * - 103
+     - ``distance_valid`` of lane 0 of ``u_tile3`` set to 1 in reset
+     - After each reset one lane result with no slot reaches the
+       accumulator, as the first pixel group of table 0. Only the running
+       total takes it, and the next block's first group loads the total
+       again. No entry and no result changes.
+     - Harness: lane result valid with no issued slot (section 1.3)
+   * - 104
+     - Load of the feed stage of column 1 held at 1
+     - The stage also takes blocks bound for column 0, so the feed data at
+       tiles 1 and 5 changes while their ``feed_valid`` is low. Their pin
+       registers load only on ``feed_valid``, and column 2 still takes each
+       block one cycle after column 1.
+     - None. ``etc_feeder`` has no harness of its own.
+   * - 109
+     - ``sum_valid`` held at 1 in the stage-busy term of the accumulator of
+       ``u_tile0``, so the tile's root gate stays open
+     - Every register under the root gate has a gate of its own or reloads
+       an unchanged value.
+     - Harness: root gate open in idle (sections 6.1 and 9.1)
+
+``make tile-test`` makes each of the five tile changes in a copy of the RTL,
+with LANES = 2, and requires the harness to fail on it with the miss named
+above. These five stay survivors in the count of ``signoff``, whose mutants
+check runs only the testbench of ``etc_top``. Survivor 104 has no test. A
+test for it needs a check on the feed stage, which only a harness of
+``etc_feeder`` can make.
 
 5 Project scripts
 ================================================================================

@@ -1125,8 +1125,9 @@ module etc_tb;
     start_reader(97);
     beat_limit = stream_len;
 
+    // blocks of bin 0 out, so the core's BLOCKS_OUT is not 0 at the reset
     phase = "waiting for bin 1";
-    while (beat_next < BIN_BEATS + 24)
+    while (beat_next < BIN_BEATS + 24 || out_count < 8)
       @(posedge clk_core);
 
     // presetn alone, then a read in the first cycle after it; no write
@@ -1142,6 +1143,14 @@ module etc_tb;
       fail("APB access in the first cycle after presetn did not wait");
     if (data !== 32'h0)
       fail($sformatf("PITCH reads %08x after presetn, expected 00000000", data));
+
+    // The pclk copy reads 0 until the next status transfer, whose request
+    // synchronizer leaves reset with the release cycles and takes two more
+    // pclk edges (the specification, sections 7.5 and 8.1). The access
+    // right after the first one falls before that transfer.
+    apb_read(REG_BLOCKS_OUT, data);
+    if (data !== 32'h0)
+      fail($sformatf("BLOCKS_OUT reads %0d right after presetn, before a status transfer, expected 0", data));
     read_expect(REG_CTRL, 32'h0);
     wait_pclk(SETTLE_PCLK);
     reader_paused = 1'b0;

@@ -5,7 +5,7 @@
 set -euo pipefail
 
 cd "$(dirname "$0")/.."
-out=build/tb
+out=${TB_OUT:-build/tb}
 jobs=${JOBS:-3}
 mkdir -p "$out/logs"
 

@@ -160,6 +160,134 @@ module tile_tb;
   end
 
   // ---------------------------------------------------------------------------
+  // Clock gates
+  // ---------------------------------------------------------------------------
+  // Every gated clock pulses at each edge at which the tile's reset is active
+  // (the specification, section 6.5). Outside reset, each gate other than the
+  // root gate opens only for an edge at which its registers take new data,
+  // since its enable comes from the schedule or a valid bit (sections 6, 6.2
+  // and 6.3). That is the pin registers on feed_valid, the base sums on
+  // the hand-off and the base levels one cycle later, the current block at
+  // its start, each lane and accumulator stage on the valid bit entering it,
+  // the pack snapshot and the packer on the end-of-block strobes.
+  localparam int GATES = 1 + 4 + 5 * LANES + 3 + 8 + 4;
+
+  logic [GATES-1:0] gate_clock;
+  logic [GATES-1:0] gate_load;
+  string            gate_name [GATES];
+  bit               gate_pulsed [GATES];
+  logic [GATES-1:0] gate_load_sample;
+  logic             gate_reset_sample;
+
+  assign gate_clock[0]   = dut.root_clk;
+  assign gate_load[0]    = 1'b1;
+  assign gate_clock[1]   = dut.pin_clk;
+  assign gate_load[1]    = feed_valid;
+  assign gate_clock[2]   = dut.u_base.sums_clk;
+  assign gate_load[2]    = dut.handoff;
+  assign gate_clock[3]   = dut.u_base.levels_clk;
+  assign gate_load[3]    = dut.load_levels;
+  assign gate_clock[4]   = dut.current_clk;
+  assign gate_load[4]    = dut.load_current;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane_gates
+    assign gate_clock[5 + 5*l +: 5] = {dut.g_lane[l].u_lane.minimum_clk,
+                                       dut.g_lane[l].u_lane.error_clk,
+                                       dut.g_lane[l].u_lane.square_clk,
+                                       dut.g_lane[l].u_lane.distance_clk,
+                                       dut.g_lane[l].u_lane.operand_clk};
+    assign gate_load[5 + 5*l +: 5]  = {dut.g_lane[l].u_lane.error_valid,
+                                       dut.g_lane[l].u_lane.square_valid,
+                                       dut.g_lane[l].u_lane.distance_valid,
+                                       dut.g_lane[l].u_lane.operand_valid,
+                                       dut.issue_valid[l]};
+  end
+
+  localparam int TACC_GATE = 5 + 5 * LANES;
+  localparam int PACK_GATE = TACC_GATE + 11;
+
+  assign gate_clock[TACC_GATE +: 3]     = {dut.u_tacc.running_clk, dut.u_tacc.accumulate_clk, dut.u_tacc.sum_clk};
+  assign gate_load[TACC_GATE +: 3]      = {dut.u_tacc.table_done, dut.u_tacc.sum_valid, dut.lane_valid[0]};
+  assign gate_clock[TACC_GATE + 3 +: 8] = dut.u_tacc.entry_clk;
+  assign gate_load[TACC_GATE + 3 +: 8]  = dut.u_tacc.candidate_done;
+  assign gate_clock[PACK_GATE +: 4]     = {dut.u_pack.result_clk, dut.u_pack.choice_clk,
+                                           dut.u_pack.entries_clk, dut.u_pack.colors_clk};
+  assign gate_load[PACK_GATE +: 4]      = {dut.u_pack.choice_valid, dut.u_pack.snapshot_valid,
+                                           dut.take_entries, dut.take_colors};
+
+  initial begin
+    gate_name[0] = "root";
+    gate_name[1] = "pin";
+    gate_name[2] = "base sums";
+    gate_name[3] = "base levels";
+    gate_name[4] = "current block";
+    for (int l = 0; l < LANES; l++) begin
+      gate_name[5 + 5*l]     = $sformatf("lane %0d operand", l);
+      gate_name[5 + 5*l + 1] = $sformatf("lane %0d distance", l);
+      gate_name[5 + 5*l + 2] = $sformatf("lane %0d square", l);
+      gate_name[5 + 5*l + 3] = $sformatf("lane %0d error", l);
+      gate_name[5 + 5*l + 4] = $sformatf("lane %0d minimum", l);
+    end
+    gate_name[TACC_GATE]     = "accumulator sum";
+    gate_name[TACC_GATE + 1] = "accumulator total";
+    gate_name[TACC_GATE + 2] = "accumulator running best";
+    for (int c = 0; c < 8; c++)
+      gate_name[TACC_GATE + 3 + c] = $sformatf("accumulator entry %0d", c);
+    gate_name[PACK_GATE]     = "pack colors";
+    gate_name[PACK_GATE + 1] = "pack entries";
+    gate_name[PACK_GATE + 2] = "pack choice";
+    gate_name[PACK_GATE + 3] = "pack result";
+  end
+
+  for (genvar g = 0; g < GATES; g++) begin : g_gate_pulse
+    always @(posedge gate_clock[g])
+      gate_pulsed[g] = 1'b1;
+  end
+
+  // The enables are sampled in the low phase, after the driver, and the
+  // pulses since the last sample belong to the edge that they reached.
+  always @(negedge clk_core) begin
+    #0.25;
+    if (cycle >= 1) begin
+      for (int g = 0; g < GATES; g++) begin
+        if (gate_reset_sample && !gate_pulsed[g])
+          fail($sformatf("%s gate closed at an edge of reset", gate_name[g]));
+        else if (!gate_reset_sample && gate_pulsed[g] && !gate_load_sample[g])
+          fail($sformatf("%s gate open at an edge with no load", gate_name[g]));
+      end
+    end
+    for (int g = 0; g < GATES; g++)
+      gate_pulsed[g] = 1'b0;
+    gate_reset_sample = dut.reset;
+    gate_load_sample  = gate_load;
+  end
+
+  // ---------------------------------------------------------------------------
+  // Lane valid bits
+  // ---------------------------------------------------------------------------
+  // A lane's valid bit travels with its slot (the specification, section
+  // 1.3): each lane result comes five cycles after an issued slot, and a
+  // reset empties the lanes.
+  logic [LANES-1:0][4:0] issue_history;
+
+  always @(negedge clk_core) begin
+    #0.25;
+    if (cycle >= 1) begin
+      for (int l = 0; l < LANES; l++) begin
+        if (dut.lane_valid[l] !== issue_history[l][4])
+          fail($sformatf("lane %0d result valid %b, expected %b from the slots issued",
+                         l, dut.lane_valid[l], issue_history[l][4]));
+      end
+    end
+    for (int l = 0; l < LANES; l++) begin
+      if (dut.reset)
+        issue_history[l] = '0;
+      else
+        issue_history[l] = {issue_history[l][3:0], dut.issue_valid[l]};
+    end
+  end
+
+  // ---------------------------------------------------------------------------
   // Driver
   // ---------------------------------------------------------------------------
   task automatic wait_cycles(input int n);
