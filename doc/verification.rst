@@ -237,8 +237,10 @@ The twelve runs, and what each one shows, are listed below.
      - ``presetn`` alone for 4 cycles in mid-bin, then a write of ``PITCH``
        in the first cycle after it, which must wait. ``CTRL`` reads 0, the
        core stops at the end of the current bin, and every block already in
-       the core leaves. After ``ENABLE`` is written again, the rest of the
-       stream comes out with the new ``PITCH``.
+       the core leaves. ``BLOCKS_OUT`` reads 0 in the access after that
+       write, before the next status transfer, with eight blocks out before
+       the reset. After ``ENABLE`` is written again, the rest of the stream
+       comes out with the new ``PITCH``.
      - DR-8, R-3
      - Passed at 43c9113 (signoff bench)
    * - ``+test=resets``
@@ -281,7 +283,22 @@ Sarcolite-ETC interface, section 7.2. Every ``res_data`` and ``res_addr`` must
 equal the expected word and address, in hand-off order. Each result must come
 a constant number of cycles after its hand-off to an idle tile, and 512/L
 cycles after the previous result on a busy one. The harness covers DR-2,
-DR-4, DR-5 and R-1 at the tile's own pins. Its status is planned.
+DR-4, DR-5 and R-1 at the tile's own pins.
+
+Two further checks follow the specification inside the tile:
+
+* Every gated clock pulses at each reset edge, and outside reset each gate
+  but the root gate opens only when its stage takes new data (sections 6,
+  6.2, 6.3 and 6.5).
+* Each lane's result valid equals its issued slots five cycles earlier, and
+  a reset empties the lanes (section 1.3).
+
+Each check is seen to fail: ``tests/tile/run.sh`` runs deliberate faults (a
+wrong result bit, a result one cycle early or late, a wrong ``feed_ready``
+window, a root gate stuck open, skipped slots issued) and the one-line RTL
+changes of the five tile survivors of section 4.1, and requires each run to
+fail with its expected miss. All 23 expected outcomes held at commit 4fb75fc
+(``bash tests/tile/run.sh``, CI step ``tile_harness``).
 
 4 Sign-off checks
 ================================================================================
@@ -314,8 +331,8 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - The runs catch 26 of 30 mutants over all modules and 14 of 20 in
        control logic.
      - CI, from the first landing whose testbench passes
-     - Passed: 28 of 30 and 15 of 20 at the top; 26 of 30 and 16 of
-       20 at the tile; 7 survivors open
+     - Passed: 28 of 30 and 16 of 20 at the top; 26 of 30 and 16 of
+       20 at the tile; 6 survivors open (section 4.1)
    * - coverage
      - The runs reach 90% of the RTL's lines and branches.
      - CI, from RTL freeze

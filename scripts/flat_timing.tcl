@@ -1,0 +1,392 @@
+# =============================================================================
+# flat_timing.tcl: both levels timed flat at one corner and mode
+# =============================================================================
+
+# One sta session of flat_timing.py. The tile enters as its routed netlist,
+# so every tile copy is timed cell by cell under the top's constraints. Times
+# in ps.
+
+set corner       $::env(FLAT_CORNER)
+set mode         $::env(FLAT_MODE)
+set out          $::env(FLAT_OUT)
+set tile_cell    etc_tile
+set tile_netlist $::env(FLAT_TILE_NETLIST)
+set tile_spef    $::env(FLAT_TILE_SPEF)
+set top_cell     etc_top
+set top_netlist  $::env(FLAT_TOP_NETLIST)
+set top_spef     $::env(FLAT_TOP_SPEF)
+set sdc          $::env(FLAT_SDC)
+set liberty      $::env(FLAT_LIBERTY)
+set allowed      $::env(FLAT_UNANNOTATED_LIMIT)
+
+file mkdir $out
+set report  [open $out/report.txt w]
+set figures [open $out/figures.txt w]
+
+proc say {text} {
+  puts $::report $text
+  puts $text
+}
+
+proc figure {name args} {
+  puts $::figures [join [concat $name $args]]
+  flush $::figures
+}
+
+# A session that stops on an error leaves its reason in both files.
+proc stop {reason} {
+  say "error: $reason"
+  puts $::figures "error $reason"
+  close $::report
+  close $::figures
+  exit 1
+}
+
+proc ps {value} {
+  return [format %.1f $value]
+}
+
+proc cell {value} {
+  return [expr {$value eq "" ? "-" : [ps $value]}]
+}
+
+# Figures keep three decimals, so that a slack just below zero stays negative
+proc exact {value} {
+  return [expr {$value eq "" ? "-" : [format %.3f $value]}]
+}
+
+# -----------------------------------------------------------------------------
+# Inputs
+# -----------------------------------------------------------------------------
+set inputs [concat $liberty [list $tile_netlist $tile_spef $top_netlist $sdc]]
+if {$top_spef ne ""} {
+  lappend inputs $top_spef
+}
+foreach path $inputs {
+  if {![file readable $path]} {
+    stop "missing $path"
+  }
+}
+
+say "Flat timing of $top_cell, corner $corner, mode $mode"
+say ""
+say "Inputs"
+say [format "  %-16s %d files, first %s" liberty [llength $liberty] [lindex $liberty 0]]
+say [format "  %-16s %s" "top netlist" $top_netlist]
+say [format "  %-16s %s" "top parasitics" [expr {$top_spef eq "" ? "not read (development run)" : $top_spef}]]
+say [format "  %-16s %s" "tile netlist" $tile_netlist]
+say [format "  %-16s %s" "tile parasitics" $tile_spef]
+say [format "  %-16s %s with SIGNOFF_MODE=%s" constraints $sdc $mode]
+
+# -----------------------------------------------------------------------------
+# Netlists
+# -----------------------------------------------------------------------------
+if {[catch {
+  foreach file $liberty {
+    read_liberty $file
+  }
+  set_cmd_units -time ps -capacitance fF
+  read_verilog $tile_netlist
+  read_verilog $top_netlist
+  link_design -no_black_boxes $top_cell
+} message]} {
+  stop "netlists: $message"
+}
+
+set tiles [lsort -dictionary [lmap cell [get_cells * -filter "ref_name == $tile_cell"] {get_full_name $cell}]]
+if {![llength $tiles]} {
+  stop "no instance of $tile_cell in $top_cell"
+}
+say [format "  %-16s %s" "tile copies" $tiles]
+figure tiles {*}$tiles
+
+# -----------------------------------------------------------------------------
+# Parasitics
+# -----------------------------------------------------------------------------
+# The top's SPEF goes first. A read at the top replaces a net's network, and
+# a read under -path adds the tile's side of each port net to the network of
+# the top net at that pin, which joins the two halves.
+if {[catch {
+  if {$top_spef ne ""} {
+    read_spef $top_spef
+  }
+  foreach tile $tiles {
+    read_spef -path $tile $tile_spef
+  }
+} message]} {
+  stop "parasitics: $message"
+}
+
+# A driver with no load has no delay to annotate and is left out: the clock
+# tree's dummy loads, unused SRAM outputs and unused input bits. Without the
+# top's SPEF a net that leaves a tile has no network on the top's side, so
+# only drivers inside the tiles count, and of those partly annotated only the
+# ones that miss a load inside a tile.
+sta::redirect_file_begin $out/annotation.txt
+report_parasitic_annotation -report_unannotated
+sta::redirect_file_end
+
+proc inside_tile {name} {
+  return [regexp "^([join $::tiles |])/" $name]
+}
+
+proc load_count {pin} {
+  set count 0
+  set connected [$pin connected_pin_iterator]
+  while {[$connected has_next]} {
+    set other [$connected next]
+    if {[$other is_load] && ([$other is_leaf] || [$other is_top_level_port])} {
+      incr count
+    }
+  }
+  $connected finish
+  return $count
+}
+
+proc counted {name} {
+  if {$::top_spef eq "" && ![inside_tile $name]} {
+    return 0
+  }
+  set pin [sta::find_pin $name]
+  if {$pin ne "NULL" && ![load_count $pin]} {
+    incr ::unloaded
+    return 0
+  }
+  return 1
+}
+
+set unannotated {}
+set partial {}
+set unloaded 0
+set section ""
+set annotation [open $out/annotation.txt]
+while {[gets $annotation line] >= 0} {
+  if {[regexp {^Found \d+ unannotated} $line]} {
+    set section unannotated
+  } elseif {[regexp {^Found \d+ partially} $line]} {
+    set section partial
+  } elseif {[regexp {^ (\S+)$} $line -> name]} {
+    set driver $name
+    if {$section eq "unannotated" && [counted $driver]} {
+      lappend unannotated $driver
+    }
+  } elseif {[regexp {^  (\S+)$} $line -> load]} {
+    if {$section eq "partial" && [lsearch -exact $partial $driver] < 0
+        && ($top_spef ne "" || [inside_tile $load]) && [counted $driver]} {
+      lappend partial $driver
+    }
+  }
+}
+close $annotation
+
+set failures [concat $unannotated $partial]
+say ""
+say "Parasitic annotation"
+say [format "  %-34s %6d" "unannotated drivers" [llength $unannotated]]
+say [format "  %-34s %6d" "partially annotated drivers" [llength $partial]]
+say [format "  %-34s %6d" "drivers with no load, left out" $unloaded]
+say [format "  %-34s %6d" "limit" $allowed]
+figure unannotated [llength $failures] $allowed
+if {[llength $failures] > $allowed} {
+  foreach name [lrange $failures 0 49] {
+    say "  not annotated: $name"
+  }
+  stop "[llength $failures] drivers not annotated, limit $allowed"
+}
+
+# -----------------------------------------------------------------------------
+# Constraints
+# -----------------------------------------------------------------------------
+set ::env(SIGNOFF_MODE) $mode
+set ::clock_tree_built 1
+if {[catch {read_sdc $sdc} message]} {
+  stop "constraints: $message"
+}
+
+# -----------------------------------------------------------------------------
+# Slack over every endpoint
+# -----------------------------------------------------------------------------
+set setup_worst   [sta::time_sta_ui [sta::worst_slack_cmd max]]
+set hold_worst    [sta::time_sta_ui [sta::worst_slack_cmd min]]
+set setup_total   [sta::time_sta_ui [sta::total_negative_slack_cmd max]]
+set hold_total    [sta::time_sta_ui [sta::total_negative_slack_cmd min]]
+set setup_failing [sta::endpoint_violation_count max]
+set hold_failing  [sta::endpoint_violation_count min]
+figure all [exact $setup_worst] [exact $hold_worst] $setup_failing $hold_failing
+
+# -----------------------------------------------------------------------------
+# Interface paths
+# -----------------------------------------------------------------------------
+# Register clock pins by instance, to find the register at either end of a
+# path
+set clock_pin_of {}
+foreach pin [all_registers -clock_pins] {
+  dict set clock_pin_of [get_full_name [$pin instance]] $pin
+}
+
+# Clock arrival at a register, midway between the early and late analyses,
+# so that the symmetric derates of the constraints cancel
+proc arrival {pin} {
+  set early [get_property $pin arrival_min_rise]
+  set late  [get_property $pin arrival_max_rise]
+  return [expr {($early + $late) / 2.0}]
+}
+
+proc register_clock_pin {pin} {
+  if {[$pin is_top_level_port]} {
+    return ""
+  }
+  set name [get_full_name [$pin instance]]
+  if {![dict exists $::clock_pin_of $name]} {
+    return ""
+  }
+  return [dict get $::clock_pin_of $name]
+}
+
+# The tile's clock pin stays in the input list, since no data path runs
+# through it.
+set interface {}
+set pair_times {}
+foreach tile $tiles {
+  set tile_inputs  [get_pins $tile/* -filter "direction == input"]
+  set tile_outputs [get_pins $tile/* -filter "direction == output"]
+  foreach direction {in out} pins [list $tile_inputs $tile_outputs] {
+    set pairs {}
+    foreach check {setup hold} min_max {max min} {
+      # Path ends are freed by the next search, which a pin's arrival can
+      # start, so their figures are taken first.
+      set ends [find_timing_paths -through $pins -path_delay $min_max \
+                  -group_path_count 1000000 -endpoint_path_count 1]
+      set found {}
+      foreach end $ends {
+        lappend found [list [get_property $end slack] \
+                         [get_property $end startpoint] [get_property $end endpoint]]
+      }
+      set worst ""
+      set failing 0
+      foreach one $found {
+        lassign $one slack start_pin end_pin
+        if {$worst eq "" || $slack < $worst} {
+          set worst $slack
+        }
+        if {$slack < 0} {
+          incr failing
+        }
+        set start_clock [register_clock_pin $start_pin]
+        set end_clock   [register_clock_pin $end_pin]
+        if {$start_clock eq "" || $end_clock eq ""} {
+          continue
+        }
+        if {$direction eq "in"} {
+          set top_clock  $start_clock
+          set tile_clock $end_clock
+        } else {
+          set top_clock  $end_clock
+          set tile_clock $start_clock
+        }
+        set top_time  [arrival $top_clock]
+        set tile_time [arrival $tile_clock]
+        set key "[get_full_name $top_clock] [get_full_name $tile_clock]"
+        dict set pairs $key [expr {$tile_time - $top_time}]
+        dict set pair_times $tile $direction $key [list $top_time $tile_time]
+      }
+      dict set interface $tile $direction $check worst $worst
+      dict set interface $tile $direction $check failing $failing
+      dict set interface $tile $direction $check paths [llength $found]
+    }
+    set skews [dict values $pairs]
+    dict set interface $tile $direction pairs [llength $skews]
+    if {[llength $skews]} {
+      dict set interface $tile $direction skew [list \
+        [tcl::mathfunc::min {*}$skews] \
+        [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] \
+        [tcl::mathfunc::max {*}$skews]]
+    } else {
+      dict set interface $tile $direction skew {}
+    }
+  }
+}
+
+# Worst interface slack over every tile and direction
+set interface_worst {setup "" hold ""}
+set interface_failing {setup 0 hold 0}
+dict for {tile directions} $interface {
+  foreach direction {in out} {
+    foreach check {setup hold} {
+      set worst [dict get $directions $direction $check worst]
+      set known [dict get $interface_worst $check]
+      if {$worst ne "" && ($known eq "" || $worst < $known)} {
+        dict set interface_worst $check $worst
+      }
+      dict incr interface_failing $check [dict get $directions $direction $check failing]
+    }
+  }
+}
+figure interface [exact [dict get $interface_worst setup]] [exact [dict get $interface_worst hold]] \
+  [dict get $interface_failing setup] [dict get $interface_failing hold]
+
+# -----------------------------------------------------------------------------
+# Report
+# -----------------------------------------------------------------------------
+say ""
+say "Slack, ps"
+say [format "  %-28s %10s %10s" "" setup hold]
+say [format "  %-28s %10s %10s" "worst, every endpoint" [ps $setup_worst] [ps $hold_worst]]
+say [format "  %-28s %10s %10s" "total negative" [ps $setup_total] [ps $hold_total]]
+say [format "  %-28s %10d %10d" "failing endpoints" $setup_failing $hold_failing]
+say [format "  %-28s %10s %10s" "worst, interface" \
+  [cell [dict get $interface_worst setup]] [cell [dict get $interface_worst hold]]]
+say [format "  %-28s %10d %10d" "failing interface endpoints" \
+  [dict get $interface_failing setup] [dict get $interface_failing hold]]
+
+say ""
+say "Interface by tile copy, ps"
+say "  Direction in is top register to tile register, out the reverse. Skew is"
+say "  the clock arrival at the tile's register less that at the top's, over"
+say "  the register pairs of the worst setup and hold path to each endpoint."
+say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %8s" \
+  tile dir paths setup fail hold fail pairs "skew min" mean max]
+dict for {tile directions} $interface {
+  foreach direction {in out} {
+    set row [dict get $directions $direction]
+    lassign [dict get $row skew] skew_min skew_mean skew_max
+    say [format "  %-8s %-4s %6d %9s %5d %9s %5d %6d %8s %8s %8s" \
+      $tile $direction [dict get $row hold paths] \
+      [cell [dict get $row setup worst]] [dict get $row setup failing] \
+      [cell [dict get $row hold worst]] [dict get $row hold failing] \
+      [dict get $row pairs] [cell $skew_min] [cell $skew_mean] [cell $skew_max]]
+    figure skew $tile $direction [dict get $row pairs] [exact $skew_min] [exact $skew_mean] [exact $skew_max]
+  }
+}
+
+# Every register pair, for the clock tree's tuning
+set pair_file [open $out/interface_skew.txt w]
+puts $pair_file "Interface register pairs at corner $corner, mode $mode: clock arrival in ps"
+puts $pair_file [format "%-8s %-4s %9s %9s %9s  %s" tile dir top tile skew "top register, tile register"]
+dict for {tile directions} $pair_times {
+  dict for {direction pairs} $directions {
+    set rows {}
+    dict for {key times} $pairs {
+      lassign $times top_time tile_time
+      lappend rows [list [expr {$tile_time - $top_time}] $top_time $tile_time $key]
+    }
+    foreach row [lsort -real -index 0 $rows] {
+      lassign $row skew top_time tile_time key
+      puts $pair_file [format "%-8s %-4s %9s %9s %9s  %s" $tile $direction \
+        [ps $top_time] [ps $tile_time] [ps $skew] $key]
+    }
+  }
+}
+close $pair_file
+
+# Worst interface path of each kind, clock paths expanded
+set every_tile_pin {}
+foreach tile $tiles {
+  lappend every_tile_pin {*}[get_pins $tile/*]
+}
+report_checks -through $every_tile_pin -path_delay max -format full_clock_expanded > $out/interface_paths.txt
+report_checks -through $every_tile_pin -path_delay min -format full_clock_expanded >> $out/interface_paths.txt
+
+figure done
+close $report
+close $figures
