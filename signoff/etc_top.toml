@@ -8,14 +8,16 @@ patience = 4
 
 [vars]
 test = "workload"
+# The flow variant whose results are judged: signoff run ... -D variant=NAME
+variant = "base"
 
 # ------------------------------------------------------------------------------
 # Built files
 # ------------------------------------------------------------------------------
 [files]
-synth = "build/flow/etc_top/results/asap7/etc_top/base/1_2_yosys.v"
-odb   = "build/flow/etc_top/results/asap7/etc_top/base/6_final.odb"
-gds   = "build/flow/etc_top/results/asap7/etc_top/base/6_final.gds"
+synth = "build/flow/etc_top/results/asap7/etc_top/$variant/1_2_yosys.v"
+odb   = "build/flow/etc_top/results/asap7/etc_top/$variant/6_final.odb"
+gds   = "build/flow/etc_top/results/asap7/etc_top/$variant/6_final.gds"
 
 # ------------------------------------------------------------------------------
 # Modes

@@ -34,6 +34,12 @@ export BANK_LIB      = $(PLATFORM_DIR)/lib/NLDM/fakeram_256x128.lib
 export ADDITIONAL_LEFS = $(BANK_LEF) $(TILE_LEF)
 export ADDITIONAL_LIBS = $(BANK_LIB) $(TILE_VIEWS)/etc_tile_slow.lib
 
+# The GDS takes the routed tile's layout. The platform ships no layout of
+# fakeram_256x128, so the banks stay empty cells in it.
+TILE_GDS            ?= $(PROJECT_ROOT)/build/flow/etc_tile/results/asap7/etc_tile/base/6_final.gds
+export ADDITIONAL_GDS  = $(TILE_GDS)
+export GDS_ALLOW_EMPTY = fakeram.*
+
 # -----------------------------------------------------------------------------
 # Synthesis
 # -----------------------------------------------------------------------------

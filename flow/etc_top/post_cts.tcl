@@ -154,14 +154,17 @@ proc clock_place {inst x y} {
 }
 
 # A chain of taps buffers from net source to the macro's pin at (x, y);
-# returns the chain's record {stem source iterm x y taps}
+# returns the chain's record {stem source iterm x y taps}. Nets take names
+# apart from their drivers': OpenSTA's read_spef takes a node name:N of a net
+# that shares its name with an instance for a pin of that instance, and
+# drops the net's parasitics.
 proc clock_chain_build {stem source iterm x y taps} {
   set net $source
   for {set tap 0} {$tap < $taps} {incr tap} {
     set buffer [odb::dbInst_create $::clock_block $::clock_tap_master ${stem}_$tap]
     clock_place $buffer $x $y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::clock_block ${stem}_$tap]
+    set net [odb::dbNet_create $::clock_block ${stem}_net_$tap]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
@@ -174,7 +177,7 @@ proc clock_chain_remove {chain} {
   $iterm disconnect
   for {set tap 0} {$tap < $taps} {incr tap} {
     odb::dbInst_destroy [$::clock_block findInst ${stem}_$tap]
-    odb::dbNet_destroy [$::clock_block findNet ${stem}_$tap]
+    odb::dbNet_destroy [$::clock_block findNet ${stem}_net_$tap]
   }
 }
 
@@ -387,14 +390,14 @@ proc clock_delay_set {count x y} {
   }
   for {set index 0} {$index < $::clock_delay_count} {incr index} {
     odb::dbInst_destroy [$::clock_block findInst clock_delay_$index]
-    odb::dbNet_destroy [$::clock_block findNet clock_delay_$index]
+    odb::dbNet_destroy [$::clock_block findNet clock_delay_net_$index]
   }
   set net $::clock_split_net
   for {set index 0} {$index < $count} {incr index} {
     set buffer [odb::dbInst_create $::clock_block $::clock_delay_master clock_delay_$index]
     clock_place $buffer $x $y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $::clock_block clock_delay_$index]
+    set net [odb::dbNet_create $::clock_block clock_delay_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
   }
@@ -415,7 +418,7 @@ foreach side [list $west $east] {
     set buffer [odb::dbInst_create $clock_block $clock_trunk_master clock_trunk_$index]
     clock_place $buffer [clock_trunk_x $column $clock_axis_y] $clock_axis_y
     [$buffer findITerm A] connect $net
-    set net [odb::dbNet_create $clock_block clock_trunk_$index]
+    set net [odb::dbNet_create $clock_block clock_trunk_net_$index]
     $net setSigType CLOCK
     [$buffer findITerm Y] connect $net
     dict set clock_trunk $column $net
