@@ -54,6 +54,7 @@ coverage:
 -include scripts/checks.mk
 -include scripts/bumps.mk
 -include scripts/flat.mk
+-include scripts/fpcheck.mk
 
 clean:
 	rm -rf build/*
