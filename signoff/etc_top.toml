@@ -53,6 +53,61 @@ stage  = "layout"
 reason = "scan flops are swapped and stitched by the project's own odb scripts after floorplan and global placement"
 
 # ------------------------------------------------------------------------------
+# Unread inputs
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["apb_pwdata[24]", "apb_pwdata[25]", "apb_pwdata[26]", "apb_pwdata[27]",
+          "apb_pwdata[28]", "apb_pwdata[29]", "apb_pwdata[30]", "apb_pwdata[31]"]
+reason = "no register has bits 31:24: PITCH is bits 23:0 and CTRL bit 0 (the Sarcolite-ETC interface, register map), so writes drop them"
+
+# ------------------------------------------------------------------------------
+# Clock-domain crossings
+# ------------------------------------------------------------------------------
+# The specification, section 8.1: values cross only in the two toggle
+# handshakes of etc_apb, each with held data. Each reset port reaches only
+# the asynchronous pins of its etc_reset_sync pair (section 7.1).
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb.u_control_link.request", "u_apb.u_control_link.request_seen",
+          "u_apb.u_status_link.request", "u_apb.u_status_link.request_seen"]
+reason = "request toggle and its acknowledge of each handshake, each into a two-flop etc_sync2 (the specification, section 8.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_control_link.destination_data"]
+to     = ["u_apb.config_enable", "u_apb.config_pitch", "u_apb.tlast_error"]
+reason = "held control word, stable from its request toggle until the acknowledge returns; the core loads it on the synchronized toggle's edge (the specification, section 8.1)"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb.u_status_link.destination_data"]
+to     = ["u_apb.snapshot_blocks_out", "u_apb.snapshot_busy", "u_apb.snapshot_slots_full",
+          "u_apb.snapshot_tlast_error", "u_apb.snapshot_tlast_errors"]
+reason = "held status word, stable from its request toggle until the acknowledge returns; the APB side loads it on the synchronized toggle's edge (the specification, section 8.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n"]
+to     = ["u_core_reset_sync.rst_n", "u_core_reset_sync.stage1",
+          "u_pclk_core_reset_sync.rst_n", "u_pclk_core_reset_sync.stage1"]
+reason = "the core reset port reaches only the asynchronous pins of its two synchronizers, one a domain (the specification, section 7.1)"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_core_apb_reset_sync.rst_n", "u_core_apb_reset_sync.stage1",
+          "u_pclk_reset_sync.rst_n", "u_pclk_reset_sync.stage1"]
+reason = "the APB reset port reaches only the asynchronous pins of its two synchronizers, one a domain (the specification, section 7.1)"
+
+[[crossing]]
+scheme = "static"
+modes  = ["func"]
+from   = ["scan_in"]
+to     = ["u_tile*.scan_in"]
+reason = "scan data is unused in func, where scan_en holds every scan mux on D; shift times it against clk_core"
+
+# ------------------------------------------------------------------------------
 # Port budgets in the other mode
 # ------------------------------------------------------------------------------
 # The specification gives the data ports their budgets in func and the scan

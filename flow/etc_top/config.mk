@@ -109,6 +109,12 @@ export SCAN_CHAINS            = scan_in[16]:scan_out[16]:clk_core \
 # Placement
 # -----------------------------------------------------------------------------
 export PLACE_DENSITY_LB_ADDON = 0.20
+
+# Design repair aims 20% inside the Liberty slew and capacitance limits: in
+# run 17 signoff's extraction put six feed inverters driving both tiles of
+# column 3 up to 0.350 ns at SS, against the flow's estimate under 0.32 ns.
+export SLEW_MARGIN            = 20
+export CAP_MARGIN             = 20
 export POST_GLOBAL_PLACE_TCL  = $(FLOW_LEVEL)/post_global_place.tcl
 export PRE_DETAIL_PLACE_TCL   = $(FLOW_LEVEL)/pre_detail_place.tcl
 export POST_DETAIL_PLACE_TCL  = $(FLOW_LEVEL)/post_detail_place.tcl

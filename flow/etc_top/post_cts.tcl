@@ -14,10 +14,15 @@
 #         buffer nearest the die's centre and runs west and east along the
 #         spine's axis, one BUFx12 at each column. The register tree goes on
 #         from the split through a delay line. Each tile has a chain of tap
-#         buffers at its clock pin, fed from its column's trunk buffer. Target: the mean arrival, at the fast corner, of the
-#         top flops that drive the tile's inputs or take its outputs, less
-#         the tile's own insertion delay to its interface registers (the
-#         max_clock_tree_path of its fast view), plus TOP_TILE_CLOCK_ADJUST.
+#         buffers at its clock pin, fed from its column's trunk buffer.
+#         Target, at the fast corner: midway between the mean arrival of
+#         the top flops that drive the tile's inputs and that of the top
+#         flops that take its outputs, so that hold has the same room both
+#         ways, less the tile's own insertion delay to its interface
+#         registers (the max_clock_tree_path of its fast view), plus
+#         TOP_TILE_CLOCK_ADJUST. Run 17 took the mean over both sets, which
+#         the 409 feed flops a tile outweigh, and signoff found hold misses
+#         of up to 31 ps at FF from u_tile3's outputs into the output queue.
 #         The last buffer of each chain then takes the size whose arrival
 #         lies nearest the target.
 #
@@ -44,26 +49,32 @@ proc clock_arrival_ps {pin_name {corner slow}} {
   return [expr {[dict get $arrivals clk_core $corner] * 1e12}]
 }
 
-# The flops that a net reaches through buffers and inverters, up to four
-# cells deep
+# The flops that a net reaches through combinational cells, up to three
+# cells deep: a tile's outputs reach the output queue through its muxes
 proc clock_sink_flops {net {depth 0}} {
   set flops {}
-  if {$depth >= 4 || $net eq "NULL"} {
+  if {$depth >= 3 || $net eq "NULL"} {
     return $flops
   }
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set inst [$iterm getInst]
-    set master [[$inst getMaster] getName]
-    if {[string match SDFH* $master] || [string match DFF* $master]} {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    if {[string match SDFH* [$master getName]] || [string match DFF* [$master getName]]} {
       if {[[$iterm getMTerm] getName] in {D SI}} {
         lappend flops $inst
       }
-    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
-      lappend flops {*}[clock_sink_flops [[$inst findITerm Y] getNet] [expr {$depth + 1}]]
+      continue
+    }
+    if {[string match ICG* [$master getName]]} continue
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal]} {
+        lappend flops {*}[clock_sink_flops [$output getNet] [expr {$depth + 1}]]
+      }
     }
   }
-  return $flops
+  return [lsort -unique $flops]
 }
 
 # The driver of a net, followed back through buffers and inverters to a
@@ -434,26 +445,29 @@ dict for {column tiles} $clock_columns {
   foreach inst_name $tiles {
     set inst  [$clock_block findInst $inst_name]
     set iterm [$inst findITerm clk_core]
-    set flops {}
+    set sources {}
+    set sinks {}
     foreach term [$inst getITerms] {
       if {[$term isInputSignal] && [string match feed_* [[$term getMTerm] getName]]} {
         set flop [clock_source_flop [$term getNet]]
-        if {$flop ne "" && $flop ni $flops} {
-          lappend flops $flop
+        if {$flop ne "" && $flop ni $sources} {
+          lappend sources $flop
         }
       } elseif {[$term isOutputSignal] && [$term getNet] ne "NULL"} {
         foreach flop [clock_sink_flops [$term getNet]] {
-          if {$flop ni $flops} {
-            lappend flops $flop
+          if {$flop ni $sinks} {
+            lappend sinks $flop
           }
         }
       }
     }
-    if {![llength $flops]} {
-      utl::error FLW 778 "post_cts: no top flop meets $inst_name"
+    if {![llength $sources] || ![llength $sinks]} {
+      utl::error FLW 778 "post_cts: $inst_name lacks top flops on one side"
     }
-    set ::clock_flops($inst_name) $flops
-    set target_script [list expr "\[clock_mean_arrival \$::clock_flops($inst_name) fast\] - $clock_fast_insertion"]
+    set ::clock_sources($inst_name) $sources
+    set ::clock_sinks($inst_name) $sinks
+    set target_script [list expr "(\[clock_mean_arrival \$::clock_sources($inst_name) fast\] + \
+      \[clock_mean_arrival \$::clock_sinks($inst_name) fast\]) / 2.0 - $clock_fast_insertion"]
 
     # Chain at the pin, on the spine's side of the tile
     lassign [clock_center $iterm] px py
