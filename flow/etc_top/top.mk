@@ -39,3 +39,27 @@ top-images-%:
 top-early:
 	cd $(FLOW_ROOT) && signoff run signoff/etc_top.toml \
 	  --early $(TOP_RESULTS)/3_place.odb --out build/signoff-early/etc_top
+
+# -----------------------------------------------------------------------------
+# ECO on the routed database
+# -----------------------------------------------------------------------------
+# Timing repair of ECO_SOURCE's 6_final.odb with signoff's parasitics, as
+# variant ECO_VARIANT, then its final report and GDS. signoff judges it with
+# -D variant=$(ECO_VARIANT).
+ECO_SOURCE      ?= base
+ECO_VARIANT     ?= eco
+ECO_PARASITICS  ?= $(FLOW_ROOT)/build/signoff/etc_top/parasitics
+ECO_HOLD_MARGIN ?= 5
+ECO_FROM        := $(TOP_WORK)/results/asap7/etc_top/$(ECO_SOURCE)
+ECO_TO          := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VARIANT)
+
+.PHONY: top-eco top-eco-stage
+top-eco:
+	rm -rf $(ECO_TO) && mkdir -p $(ECO_TO)
+	cp $(ECO_FROM)/1_2_yosys.v $(ECO_FROM)/1_2_yosys.sdc $(ECO_FROM)/6_final.odb $(ECO_FROM)/6_final.sdc $(ECO_TO)/
+	$(MAKE) --no-print-directory top-eco-stage FLOW_VARIANT=$(ECO_VARIANT)
+
+top-eco-stage:
+	$(call flow_run,etc_top,flow/etc_top/eco.tcl,eco) \
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN)
+	$(call flow_orfs,etc_top) do-6_final.sdc do-6_report do-gds

@@ -1,0 +1,103 @@
+# =============================================================================
+# eco.tcl: timing repair on the routed top, sign-off parasitics
+# =============================================================================
+
+# Usage, through top.mk:  make top-eco
+#
+# Reads results/<ECO_SOURCE>/6_final.odb, copied into this variant, with
+# signoff's extracted parasitics of the slow and fast corners, and repairs
+# setup, then hold with delay cells. Cells placed before the repair are locked while the
+# new ones are legalized, so only the new cells and their nets move. The nets
+# of new or resized cells lose their wires, global and detailed routing
+# route them again, and filler cells close the rows. The result is written
+# as 6_1_fill.odb and .sdc, from which 'do-6_report do-gds' make the final
+# database, netlist, parasitics and layout of the variant.
+
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 6_final.odb 6_final.sdc
+
+set eco_block [ord::get_db_block]
+
+# -----------------------------------------------------------------------------
+# Constraints and sign-off parasitics
+# -----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $::env(LEVEL_SDC)
+set_propagated_clock [all_clocks]
+foreach {corner file} {slow SS fast FF} {
+  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
+}
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set eco_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
+unset_dont_use $eco_cells
+
+log_cmd remove_fillers
+set eco_before {}
+foreach inst [$eco_block getInsts] {
+  dict set eco_before [$inst getName] [[$inst getMaster] getName]
+}
+
+log_cmd global_route -start_incremental
+log_cmd repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+
+# Old cells stay where they are
+set eco_locked {}
+foreach inst [$eco_block getInsts] {
+  if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend eco_locked $inst
+  }
+}
+log_cmd detailed_placement
+foreach inst $eco_locked {
+  $inst setPlacementStatus PLACED
+}
+
+# Nets of new and resized cells lose their wires
+set eco_nets {}
+set eco_new 0
+set eco_resized 0
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $eco_before $name]} {
+    incr eco_new
+  } elseif {[dict get $eco_before $name] ne [[$inst getMaster] getName]} {
+    incr eco_resized
+  } else {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set eco_nets [$net getName] $net
+    }
+  }
+}
+dict for {name net} $eco_nets {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+utl::info FLW 790 "eco: $eco_new new and $eco_resized resized cells, [dict size $eco_nets] nets to route again"
+log_cmd global_route -end_incremental
+
+# -----------------------------------------------------------------------------
+# Detailed route, fill and supply
+# -----------------------------------------------------------------------------
+log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+log_cmd filler_placement $::env(FILL_CELLS)
+log_cmd global_connect
+log_cmd check_placement -verbose
+
+estimate_parasitics -global_routing
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+
+log_cmd write_db $::env(RESULTS_DIR)/6_1_fill.odb
+log_cmd write_sdc -no_timestamp $::env(RESULTS_DIR)/6_1_fill.sdc
