@@ -67,8 +67,9 @@ the fix and the test or run that covers it.
      - Every ``etc_cg`` enable is ORed with its domain's synchronized reset.
      - signoff gatesim from random and all-ones starts, four-state reset
        simulation
-     - Passed at the tile (sign-off gatesim, tile run 5) and in the four-
-       state reset check of both levels' RTL; top gatesim not run
+     - Passed at the tile (sign-off gatesim, tile run 5), at the top
+       (sign-off gatesim, top run 19, 24 of 24 items) and in the four-state
+       reset check of both levels' RTL
    * - DR-7
      - A ``tlast`` on beat 100 shifts every later bin by 101 beats when bins
        are counted rather than delimited.
@@ -108,7 +109,8 @@ the fix and the test or run that covers it.
      - Utilization script against signoff's figure at the first top
        placement
      - Passed: top run 15, 56.52% by the project's script and by signoff;
-       run 16, 56.44% by the script
+       run 16, 56.44% by the script; run 19, 56.98% by signoff after
+       routing
    * - DR-11
      - The scan swap of about 2,500 flops (SDFHx1, 0.3645 um2, for DFFHQNx1,
        0.2916 um2) takes a tile from 62% to 66%.
@@ -126,9 +128,13 @@ the fix and the test or run that covers it.
        each other at the fast corner. Interface hold cells count in the top's
        budget.
      - Flat-timing script, interface skew and hold report
-     - Open: top run 16 inserts 3,313 hold buffers; the tile clock pins
-       are not yet driven early, and the flat-timing script is not
-       written
+     - Open. Top run 19 drives each tile's clock pin from a trunk through
+       a tuned tap chain and ends with 2,460 hold buffers (3,967 in run 17).
+       Flat timing of run 19 (``make flat-timing``) reads interface skew at
+       FF from -49.5 to +72.5 ps between register pairs, against 10 ps
+       either way, and hold -35.6 ps at FF on 148 endpoints. The tile pins
+       lead the top's mean register arrival by 173.1 to 239.6 ps against the
+       tile's 211.1 ps insertion
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every

@@ -341,16 +341,17 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - Every run passes on the synthesized and the final netlist, from three
        random starts and from all ones. This covers DR-6.
      - ``make signoff``
-     - Passed at the tile (run 5); top not run
+     - Passed at the tile (run 5) and the top (run 19, 24 of 24 items)
    * - goals
      - ``FIGURE pixels_per_cycle`` of ``+test=throughput`` is at least 0.5.
      - ``make signoff``
-     - Top not run
+     - Passed: 0.5077 at the top (run 19)
    * - power
      - Power of the final netlist on the activity of ``+test=workload``,
        which is the full-rate figure of section 5.
      - ``make signoff``
-     - Passed at the tile (run 5, 4.94 mW); top not run
+     - Passed at the tile (run 5, 4.94 mW) and the top (run 19, 64.33 mW
+       with the tiles and banks)
 
 4.1 Surviving mutants
 --------------------------------------------------------------------------------
@@ -453,8 +454,8 @@ are listed below.
        Liberty and the project's clock-gate model, a pattern shifted into
        each of the 20 chains comes out after the chain's length, inverted
        where the chain inverts.
-     - Passed at the tile (run 5) and on the top's global-route
-       netlist (run 15)
+     - Passed at the tile (run 5) and the top (run 19: 20 chains, 29,913
+       flops, on signoff's final netlists)
    * - Four-state reset
      - A short Icarus run of the final netlist from an unknown state. After
        both resets at their minimum lengths, no control output
@@ -465,22 +466,26 @@ are listed below.
      - The final netlists of both levels linked flat in ``sta`` with each
        level's extracted parasitics. Setup and hold across the tile
        boundary at the slow and fast corners, and the skew of interface
-       registers within 10 ps at the fast corner. This covers DR-12.
-     - Not written
+       registers within 10 ps at the fast corner, at the slow, typical and
+       fast corners in both modes. This covers DR-12.
+     - Failed (top run 19): hold -84.1 ps at SS and -35.6 ps at FF in
+       func, setup -47.7 ps at SS, interface skew -49.5 to +72.5 ps at FF
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
        after the scan swap. This covers DR-10 and DR-11.
-     - Passed: tile run 5, top runs 15 and 16
+     - Passed: tile run 5, top runs 15, 16 and 19
    * - Floorplan and scan targets
      - The placed design and the flow's settings against the floorplan:
        utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers.
-     - Passed at the tile (runs 3 to 5); top targets not written
+     - Passed at the tile (runs 3 to 5) and the top (run 19, placed and
+       routed)
    * - SLVT share
      - SLVT cells over all placed cells of the final netlists of both
        levels, each tile copy counted, at most 32%.
-     - Tile 14.16% (run 5); top not final
+     - Passed: 12.68% of 206,619 cells (top run 19 with eight copies of
+       tile run 5)
    * - Power ratios
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
@@ -490,17 +495,19 @@ are listed below.
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each
        level to its own share, 2.0% at the top and 1.0% in a tile.
-     - Tile passed by signoff ir (run 5, 0.244%); top not run
+     - Passed by signoff ir: tile 0.270% with the top's via field (tile
+       run 5, sign-off of this session), top 0.92% (run 19); 1.19% in all
    * - Clock-path slew
-     - If the constraints limit the slew on clock paths, the slew at every
-       pin of the clock tree on the final layout, at each corner and mode,
-       against that limit.
-     - Not written
+     - The constraints set no slew limit of their own on clock paths.
+       ``signoff``'s clocks check holds every clock pin to 60 ps at TT, so
+       no project script repeats it.
+     - Not written; signoff fails top run 19 at 93.0 ps (signoff/pending)
 
 6 Flow runs
 ================================================================================
 
 Two review items rest on flow runs rather than tests. DR-9 is covered by the
 first top-level global route, whose congestion map is kept with its run
-record. DR-10 and DR-11 are covered by the utilization script at the first
-placement of each level. Both are planned.
+record (top run 16: no overflow). DR-10 and DR-11 are covered by the
+utilization script at each level's placement after the scan swap (tile runs
+3 to 5, top runs 15, 16 and 19).

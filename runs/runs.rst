@@ -15,8 +15,16 @@ tile    4    sign-off        +22.7 ps   0           +0.2 ps   0        0     64.
 tile    5    sign-off (PASS) +14.3 ps   0           +7.1 ps   0        0     64.2%        5,097.9 um2
 top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
+top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
+top     19   sign-off (FAIL) -32.8 ps   -32.8 ps    -19.7 ps  0        0     57.0%        93,160.6 um2
 ======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
 
-Top run 15 used a stand-in tile abstract and is an estimate. Top utilization
-is at placement; tile utilization is at the last stage reached. Tile run 3 and
+Top run 15 used a stand-in tile abstract and is an estimate. Top run 17's
+sign-off trial could not read its final netlist (section 4 of
+``runs/etc_top/run19.rst``); its setup and hold are sign-off's timing with 95
+clock nets unannotated. Top run 19 fails only ``slack`` and ``clocks``; its
+hold is worst at SS, -52.2 ps. Runs 17 to 20 are described in
+``runs/etc_top/run19.rst``. Top utilization is at placement for runs 15 and
+16 and sign-off's for runs 17 and 19; tile utilization is at the last stage
+reached. Tile run 3 and
 top runs 15 and 16 are timed with the flow's estimated parasitics.

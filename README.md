@@ -7,26 +7,27 @@ blocks with 24-bit block addresses. It is hardened on ASAP7 at 1.081 GHz
 `fakeram_256x128` banks, the feeder, the output queue and the APB3 port, and
 eight copies of the hardened partition `etc_tile` in two rows.
 
-![etc_top after global route, top run 16](runs/etc_top/run16_etc_top_5_1_grt.png)
+![etc_top routed, top run 19](runs/etc_top/run19_etc_top_routing.png)
 
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it.
-Figures of the top rest on the flow's estimated parasitics and on the tile's
-abstract, and are estimates until the top is routed and signed off.
+Sign-off figures are `signoff`'s; the others are the project's own scripts'.
 
 | Target | Limit | etc_tile | etc_top | Run |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps (sign-off) | +21.0 ps at placement, -29.7 ps after global route | tile run 5, top run 16 |
-| Hold at FF | slack >= 0 | +7.1 ps (sign-off) | -40.4 ps on 392 endpoints after global route | tile run 5, top run 16 |
-| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | bench, commit 43c9113 |
-| SLVT share of all placed cells | <= 32% | 14.16% | 12.64% with eight tiles (top at global route) | tile run 5, top run 15 |
-| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.244% VSS, 0.205% VDD | not run | tile run 5 |
-| Idle standard-cell power | <= 15% of full rate | 4.21% (0.208 of 4.941 mW, `u_tile0`) | not run | tile run 5, `make power-ratio-tile` |
-| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% (1.344 of 4.941 mW) | not run | tile run 5, `make power-ratio-tile` |
-| Utilization at the start | tile 62%, top 56% | 61.84% after the scan swap | 56.44% at placement | tile run 5, top run 16 |
-| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000) | 22,189 synthesized, 22,815 placed | 17,082 synthesized | tile run 5, top run 16 |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks | not run | tile run 5 |
+| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | -32.8 ps, 1 endpoint | tile run 5, top run 19 (sign-off) |
+| Hold, every corner | slack >= 0 | +7.1 ps | -52.2 ps at SS, -19.7 ps at FF; 130 endpoints at `u_tile1`'s feed pins | tile run 5, top run 19 (sign-off) |
+| Flat timing across both levels | slack >= 0, interface skew within 10 ps at FF | - | setup -47.7 ps (SS), hold -84.1 ps (SS) and -35.6 ps (FF); skew -49.5 to +72.5 ps | top run 19, `make flat-timing` |
+| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 19 (sign-off) |
+| SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,619 cells, every tile copy counted | tile run 5, top run 19, `make slvt-share` |
+| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% VSS, 0.23% VDD | 0.92% VSS, 0.82% VDD; 1.19% in all | tile run 5, top run 19 (sign-off) |
+| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | see `runs/etc_top/run19.rst`, section 7 | tile run 5, top run 19, `make power-ratio` |
+| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | see `runs/etc_top/run19.rst`, section 7 | tile run 5, top run 19, `make power-ratio` |
+| Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.98% (sign-off, routed) | tile run 5, top run 19 |
+| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,099 placed, 2,460 of them hold buffers; 184,294 in all levels | tile run 5, top run 19 (sign-off) |
+| Clock-pin slew at TT | <= 60 ps | met | 93.0 ps, 44 pins over | top run 19 (sign-off) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | SIGNOFF FAIL: 27 checks pass, `slack` and `clocks` fail (listed in `signoff/pending`) | tile run 5, top run 19 |
 
 ## Build and test
 
@@ -35,11 +36,24 @@ The one test command, which CI runs:
     make ci
 
 It runs the model's tests, checks that the committed vectors equal a fresh
-generation, runs the tile harness, runs `signoff` on the RTL (lock, design,
-bench, mutants), takes the tile through global placement with its early
-sign-off, floorplan check and the check's self-test, writes the placed tile's
-abstract, and synthesizes the top for its early sign-off. It ends with a line
-`ci: N passed, N failed`, and takes about 20 minutes on 8 cores.
+generation, runs the tile harness with its deliberate faults, runs `signoff`
+on the RTL (lock, design, bench, mutants), takes the tile through global
+placement with its early sign-off, floorplan check and the check's self-test,
+writes the placed tile's abstract, and synthesizes the top for its early
+sign-off. It ends with a line `ci: N passed, N failed`, and takes about 25
+minutes on 8 cores.
+
+Every result rebuilds from a clean checkout with one command:
+
+    make signoff
+
+It takes the tile to GDS, writes its abstract one corner a session, signs
+the tile off, takes the top to GDS, checks the bump field against the top's
+floorplan, signs the top off, and runs the project's own measurements
+(`make flat-timing clock-report checks`). Both sign-off runs compare their
+figures with `runs/signoff.csv`; `make signoff-record` writes them instead.
+`make signoff` has not yet run end to end from a clean checkout; its steps
+ran one by one for tile run 5 and top run 19, about three hours in all.
 
 Other targets:
 
@@ -47,16 +61,16 @@ Other targets:
 | --- | --- |
 | `make model-test` | 33 unit tests of the reference model |
 | `make vectors` | writes `tests/cases/` from `model/gen_vectors.py` |
-| `make tile-test` | the tile's own harness at LANES = 2 and 4 |
-| `make bench` | `signoff` design and bench checks of `etc_top` |
-| `make mutants` | the same with mutants |
-| `make flow-etc_tile-<stage>` | an ORFS stage of the tile (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) |
-| `make flow-etc_top-<stage>` | an ORFS stage of the top |
+| `make tile-test` | the tile's own harness at LANES = 2 and 4, with its faults |
+| `make bench`, `make mutants` | `signoff` design and bench checks of `etc_top`, with mutants |
+| `make flow-<level>-<stage>` | an ORFS stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) of `etc_tile` or `etc_top` |
 | `make flow-etc_tile-abstract` | the tile's LEF and per-corner Liberty, one corner a session |
-| `make top-grt` | the top from synthesis to global route |
-| `make checks` | the project's own checks on the final netlists |
-| `make checks-selftest` | each own check run on a broken input, which must fail |
-| `signoff run signoff/etc_tile.toml` | the tile's full sign-off, on its routed database |
+| `make top-eco` | timing repair of the routed top with `signoff`'s parasitics, as variant `eco` |
+| `make flat-timing`, `make clock-report` | flat timing of both levels, and insertion delay and skew per level |
+| `make checks` | scan chain flush, four-state reset, SLVT share and power ratios on the final netlists |
+| `make bumps`, `make bumps-check` | the bump field's feed points for static drop, and their check |
+| `make flow-<level>-check-<stem>` | floorplan, pin, supply and scan targets of a database |
+| `make checks-selftest`, `make check-selftest`, `make check-selftest-top`, `make flat-timing-selftest`, `make bumps-selftest` | each own check run on a broken input, which must fail |
 
 Results go to `build/`, which is never committed.
 
@@ -64,51 +78,63 @@ Results go to `build/`, which is never committed.
 
 - `signoff`, the project's sign-off command (installed at `/opt/signoff`).
   Only its `SIGNOFF PASS` counts as signed off.
-- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform.
+- OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
+  and OpenSTA (`sta`).
 - Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.
 - Python 3.11 (standard library only).
 
 ## Status
 
-Figures come from commit 43c9113 and the runs named in each line; run
-records are in `runs/`. The RTL is not frozen yet.
+Figures come from commit c778d1f, whose flow made top run 19, and from the
+runs named in each line. Run records are in `runs/`; top runs 17 to 20 are in
+`runs/etc_top/run19.rst`.
+
+RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
+changed `rtl/`. A later RTL change cites a report, a review finding or a
+failing test.
 
 Closed:
 - Specification, interface, design review table and verification plan in
   `doc/`.
-- Bit-exact reference model with 33 tests (decoder agreement, exhaustive
-  search on 320 blocks, quantization over every sum), and generated vectors.
+- Bit-exact reference model with 33 tests, and generated vectors.
 - RTL of both levels at full size: eight tiles at LANES = 2, four
-  `fakeram_256x128` banks, a 384-bit feed, a 16-entry output queue. LANES = 2
-  gives 22,189 cells a tile and LANES = 4 gives 32,671, so LANES is 2.
-- Testbench of twelve runs, all passing under `signoff` (design 14 of 14,
-  bench 16 of 16). Mutants pass the bars: 28 of 30 over all modules and 15 of
-  20 in control logic (CI run at commit d7c0966). Lines and branches are
-  100% covered.
-- `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` with 27 checks, both
-  modes, recorded in `runs/signoff.csv` (tile run 5).
-- `etc_top` synthesized, placed and globally routed on the routed tile's
-  abstract: setup +21.0 ps at placement, no global-route overflow (top run
-  16).
-- The project's own checks, each seen to fail on a broken input
-  (`make checks-selftest`, `make check-selftest`): scan chain flush, four-state
-  reset check, SLVT share, power ratios, floorplan and scan targets.
+  `fakeram_256x128` banks, a 384-bit feed, a 16-entry output queue.
+- Testbench of twelve runs, all passing under `signoff`. Mutants pass the
+  bars: 28 of 30 over all modules and 16 of 20 in control logic. Lines and
+  branches are 100% covered.
+- `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` with 27 checks in
+  both modes (tile run 5), again under this commit's configuration with the
+  top's via field as its supply. Recorded in `runs/signoff.csv`.
+- `etc_top` routed to GDS with the tile's layout merged, and judged by
+  `signoff` in both modes (top run 19): DRC, LVS, routing, equivalence, RTL
+  match, structure, crossings, gate-level simulation, power, IR drop,
+  electrical, port skew and the rest pass. Recorded in `runs/signoff.csv`.
+- Scan: 20 chains (two a tile, three on the top's `clk_core` flops, one on
+  `pclk`), swapped and stitched by the project's odb scripts; the chain flush
+  passes on both levels' final netlists.
+- Top clock: a trunk from the register tree's stem along the spine, a tuned
+  tap chain at each tile pin, the banks on the register tree.
+- The project's own measurements, each seen to fail on a broken input: flat
+  timing, clock report, scan flush, four-state reset, SLVT share, power
+  ratios, floorplan targets at both levels, bump field.
 
 Open:
-- Top clock: 3,313 hold buffers after the tree (the design review's DR-12).
-  The tile clock pins are not yet driven early by the tile's 409 ps insertion
-  delay, and the trunk with a tap per column is not built.
-- Top after global route: setup -29.7 ps (`u_tile4/feed_ready` to
-  `u_feeder.read_ready`), hold -40.4 ps on 392 endpoints, mostly top scan hops.
-- Top detailed route, GDS, sign-off in both modes, flat timing across the
-  hierarchy, top power ratios and IR drop: not run.
-- The flat-timing script and `make signoff` are not written.
-- Seven mutants survive (five on clock-gate enables, one on the
-  `BLOCKS_OUT` snapshot strobe, one on a lane valid bit in reset). No test
-  catches them yet.
-- `signoff/etc_top.toml` lists bump points for the die of top run 15; they
-  are not yet regenerated for the die of run 16 (447.2 x 209.3 um) and have no
-  generator script.
+- Top timing (`signoff/pending`): setup -32.8 ps on one path from
+  `u_tile1/res_valid`, and hold misses at `u_tile1`'s feed pins at every
+  corner (-52.2 ps at SS). `u_tile1`'s clock pin leads the top's mean register
+  arrival by 173 ps at FF against the tile's 211 ps insertion.
+- Clock-pin slew at TT: 93.0 ps on the stager's input flops, against 60 ps
+  (`signoff/pending`).
+- Flat timing fails: interface skew from -49.5 to +72.5 ps at FF against 10 ps
+  either way (DR-12), hold -84.1 ps at SS. The tile views hide up to about
+  30 ps of the interface's hold against the flat figures.
+- The ECO stage on run 19 (`make top-eco`) is not yet signed off; see
+  `runs/etc_top/run19.rst`, section 8.
+- One mutant survivor (104) has no test; five more are caught only by the
+  tile harness, which `signoff` does not run (`doc/verification.rst`,
+  section 4.1).
+- `u_bank1.u_ram` is clocked 46 ps after the mean register arrival at FF, its
+  tree node having no tap buffer to remove.
 
 ## Repository
 
@@ -117,10 +143,10 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the SRAM and clock-gate models |
 | `model/` | the bit-exact reference model, decoder, tests and vector generator |
-| `tests/cases/` | generated vectors; `tests/tile/` the tile harness |
+| `tests/` | generated vectors, the tile harness, and inputs of the own checks' self-tests |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
-| `scripts/` | the project's own checks and the CI script |
-| `signoff/` | sign-off configurations, locked limits and pending items |
+| `scripts/` | the project's own checks and measurements, and the CI script |
+| `signoff/` | sign-off configurations, locked limits, generated bump fields and pending items |
 | `doc/` | specification, interface, design review, verification plan |
 | `runs/` | run records, report excerpts and layout pictures |
