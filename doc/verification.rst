@@ -490,7 +490,8 @@ are listed below.
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
        idle at most 15% and quarter rate at most 40% of full rate.
-     - Tile passed (run 5): idle 4.21%, quarter 27.21%; top not run
+     - Passed: tile (run 5) idle 4.21%, quarter 27.21%; top with eight
+       tiles (run 19) idle 8.60%, quarter 30.49% of 42.18 mW
    * - IR drop per rail
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each

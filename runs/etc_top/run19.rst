@@ -184,3 +184,59 @@ voltage of one cell, which took setup from -32.8 to +10.4 ps, and inserted
 parasitics. Repair stopped at the one endpoint left, ``u_outq.count_q[2]``
 from ``m_blk_ready`` (RSZ-0064). The ECO's own sign-off is
 reported in section 8.
+
+7 The project's measurements
+================================================================================
+
+Each script reads signoff's final netlists and parasitics of top run 19 and
+tile run 5. Each is seen to fail on a broken input by its self-test.
+
+=============================== ============================================= ========
+Measurement                     Result                                        Verdict
+=============================== ============================================= ========
+Scan chain flush                20 chains, 29,913 flops, each pattern out     Pass
+                                after its length with SDFH's inversion
+Four-state reset (RTL)          0 unknown outputs at both levels              Pass
+SLVT share                      12.68% of 206,619 cells (top 1.53%, each      Pass
+                                tile copy 14.16%)
+Power ratios, standard cells    full rate 42.18 mW, quarter rate 12.86 mW     Pass
+                                (30.49%), idle 3.63 mW (8.60%)
+Utilization                     56.98% on the routed top (target 56%)         Pass
+Floorplan and scan targets      21 of 21 targets on the routed top            Pass
+Static IR drop, top plus tile   VSS 0.92% + 0.27% = 1.19%, VDD 0.82% +        Pass
+                                0.23% = 1.05% (limit 3%)
+Clock report, FF                top registers 431.2 to 508.5 ps (skew         -
+                                77.3 ps); tile registers 194.3 to 225.0 ps
+                                (skew 30.7 ps); tile pins lead the top's
+                                mean by 173.1 to 239.6 ps
+Flat timing                     see below                                     Fail
+=============================== ============================================= ========
+
+The power figures are eight copies of the tile's own runs plus the top's
+cells; the banks are left out (``run19_power_ratio.txt``). The drop inside a
+tile comes from the tile's sign-off under this commit's configuration, which
+feeds it at the top's M7 vias.
+
+Flat timing (``make flat-timing``, ``run19_flat_timing.txt``) links both
+levels' final netlists with each level's extracted parasitics, one session a
+corner and mode, and reads worse figures than sign-off's tile views:
+
+============ ========== ========== ========= ========= ======================
+Corner, mode Setup      Hold       Setup     Hold      Interface skew
+                                   misses    misses
+============ ========== ========== ========= ========= ======================
+SS, func     -47.7 ps   -84.1 ps   25        183       -78.5 to +176.9 ps
+TT, func     +112.5 ps  -51.9 ps   0         160       -61.4 to +109.5 ps
+FF, func     +172.1 ps  -35.6 ps   0         148       -49.5 to +72.5 ps
+FF, shift    +842.3 ps  -1.9 ps    0         1         -30.1 to +57.1 ps
+============ ========== ========== ========= ========= ======================
+
+At FF the mean interface skew per tile and direction runs from -34.9 ps
+(``u_tile3``, out of the tile) to +54.8 ps (``u_tile1``, into the tile). The
+flow placed every tile pin within 11 ps of its target at the placement
+estimate. With signoff's extraction the pins lead the top's mean register
+arrival by 173.1 to 239.6 ps against the tile's 211.1 ps insertion, up to
+38 ps off, and the skew over one tile's register pairs spans up to 67.4 ps
+(``u_tile1``, out of the tile, -10.3 to +57.1 ps). Closing DR-12 needs
+the tile pins set from the extracted clock, and the interface registers of
+each tile balanced.

@@ -22,8 +22,8 @@ Sign-off figures are `signoff`'s; the others are the project's own scripts'.
 | Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 19 (sign-off) |
 | SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,619 cells, every tile copy counted | tile run 5, top run 19, `make slvt-share` |
 | Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% VSS, 0.23% VDD | 0.92% VSS, 0.82% VDD; 1.19% in all | tile run 5, top run 19 (sign-off) |
-| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | see `runs/etc_top/run19.rst`, section 7 | tile run 5, top run 19, `make power-ratio` |
-| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | see `runs/etc_top/run19.rst`, section 7 | tile run 5, top run 19, `make power-ratio` |
+| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.60% (3.63 of 42.18 mW, top cells and eight tiles) | tile run 5, top run 19, `make power-ratio` |
+| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.49% (12.86 of 42.18 mW) | tile run 5, top run 19, `make power-ratio` |
 | Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.98% (sign-off, routed) | tile run 5, top run 19 |
 | Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,099 placed, 2,460 of them hold buffers; 184,294 in all levels | tile run 5, top run 19 (sign-off) |
 | Clock-pin slew at TT | <= 60 ps | met | 93.0 ps, 44 pins over | top run 19 (sign-off) |
