@@ -59,8 +59,12 @@ foreach inst $eco_locked {
   $inst setPlacementStatus PLACED
 }
 
-# Nets of new and resized cells lose their wires
-set eco_nets {}
+# Nets of new and resized cells lose their wires, and so do the nets of the
+# old cells beside them in their row (within ECO_NEAR_UM): a new neighbour
+# can leave an old cell's pin without an access point (DRT-1231, which
+# stopped run 19's first ECO 27 minutes into detailed route, at
+# u_outq.g_entry[1].word[79]/SE).
+set eco_changed {}
 set eco_new 0
 set eco_resized 0
 foreach inst [$eco_block getInsts] {
@@ -72,25 +76,67 @@ foreach inst [$eco_block getInsts] {
   } else {
     continue
   }
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-      dict set eco_nets [$net getName] $net
+  lappend eco_changed $inst
+}
+
+# Wires off the nets of the changed cells and of the old cells within reach
+# (in um along the row, half a row across it)
+proc eco_clear {reach_um} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set reach [expr {round($reach_um * $dbu)}]
+  set cells {}
+  foreach inst $::eco_changed {
+    dict set cells [$inst getName] $inst
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $reach}]
+    set x1 [expr {[$box xMax] + $reach}]
+    set y0 [$box yMin]
+    set y1 [$box yMax]
+    foreach other [$block getInsts] {
+      set other_box [$other getBBox]
+      if {[$other_box xMax] < $x0 || [$other_box xMin] > $x1} continue
+      if {[$other_box yMax] <= $y0 || [$other_box yMin] >= $y1} continue
+      if {[[$other getMaster] isBlock]} continue
+      dict set cells [$other getName] $other
     }
   }
-}
-dict for {name net} $eco_nets {
-  if {[$net getWire] ne "NULL"} {
+  set nets {}
+  dict for {name inst} $cells {
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND} && [$net getWire] ne "NULL"} {
+        dict set nets [$net getName] $net
+      }
+    }
+  }
+  dict for {name net} $nets {
     odb::dbWire_destroy [$net getWire]
   }
+  return [list [dict size $cells] [dict size $nets]]
 }
-utl::info FLW 790 "eco: $eco_new new and $eco_resized resized cells, [dict size $eco_nets] nets to route again"
+set ::eco_changed $eco_changed
+lassign [eco_clear $::env(ECO_NEAR_UM)] eco_cells eco_nets
+utl::info FLW 790 "eco: $eco_new new and $eco_resized resized cells; $eco_cells cells with neighbours, $eco_nets nets to route again"
 log_cmd global_route -end_incremental
 
 # -----------------------------------------------------------------------------
 # Detailed route, fill and supply
 # -----------------------------------------------------------------------------
-log_cmd detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1
+# Should the router still stop on a pin without an access point, the reach
+# doubles and the router starts again, twice at most.
+set eco_reach $::env(ECO_NEAR_UM)
+for {set eco_attempt 0} {1} {incr eco_attempt} {
+  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} break
+  if {$eco_attempt >= 2} {
+    error "eco: detailed route stopped: $eco_message"
+  }
+  set eco_reach [expr {2 * $eco_reach}]
+  log_cmd global_route -start_incremental
+  lassign [eco_clear $eco_reach] eco_cells eco_nets
+  utl::warn FLW 791 "eco: detailed route stopped ($eco_message); $eco_nets nets within $eco_reach um lose their wires, route again"
+  log_cmd global_route -end_incremental
+}
 log_cmd filler_placement $::env(FILL_CELLS)
 log_cmd global_connect
 log_cmd check_placement -verbose

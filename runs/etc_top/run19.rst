@@ -182,8 +182,14 @@ nets, filler cells and the final report. On run 19 it swapped the threshold
 voltage of one cell, which took setup from -32.8 to +10.4 ps, and inserted
 153 delay cells, which took hold from -52.2 to -3.4 ps at the sign-off
 parasitics. Repair stopped at the one endpoint left, ``u_outq.count_q[2]``
-from ``m_blk_ready`` (RSZ-0064). The ECO's own sign-off is
-reported in section 8.
+from ``m_blk_ready`` (RSZ-0064).
+
+The first ECO's detailed route stopped 27 minutes in with DRT-1231: the pin
+``u_outq.g_entry[1].word[79]/SE`` of an untouched flop had no access point
+beside a new delay cell. The second ECO also takes the wires off the nets of
+the old cells within 1 um along the row of each new cell (320 cells, 245
+nets), and widens that reach and routes again should the router stop. Its
+outcome is in section 8.
 
 7 The project's measurements
 ================================================================================
@@ -240,3 +246,29 @@ arrival by 173.1 to 239.6 ps against the tile's 211.1 ps insertion, up to
 (``u_tile1``, out of the tile, -10.3 to +57.1 ps). Closing DR-12 needs
 the tile pins set from the extracted clock, and the interface registers of
 each tile balanced.
+
+8 ECO outcome
+================================================================================
+
+The second ECO on run 19 has no recorded outcome: its detailed route had not
+ended when these figures were committed. No ECO result is signed off, and
+the README's figures are run 19's without the ECO.
+
+9 Open
+================================================================================
+
+* Top timing by sign-off: setup -32.8 ps on one path and hold misses at
+  ``u_tile1``'s feed pins at every corner (``signoff/pending``). The ECO
+  stage answers these on the tile views; flat timing needs the clock fix
+  below as well.
+* DR-12: the tile pins are set at the placement estimate and land up to
+  38 ps off with extraction; flat timing reads interface skew from -49.5 to
+  +72.5 ps at FF. The next step sets each tile's tap chain from the
+  extracted clock (the flat-timing script's per-tile skew) and balances the
+  top's interface registers of each tile.
+* Clock-pin slew at TT: the stager's gated branch needs leaf nets split
+  along its strip, or its input flops placed closer together.
+* ``u_bank1.u_ram`` is clocked 45.9 ps after the mean register arrival at
+  FF; its tree node has no tap buffer to remove, and the bank tuning needs a
+  second choice of node.
+* ``make signoff`` has not run end to end from a clean checkout.

@@ -25,7 +25,7 @@ Sign-off figures are `signoff`'s; the others are the project's own scripts'.
 | Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.60% (3.63 of 42.18 mW, top cells and eight tiles) | tile run 5, top run 19, `make power-ratio` |
 | Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.49% (12.86 of 42.18 mW) | tile run 5, top run 19, `make power-ratio` |
 | Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.98% (sign-off, routed) | tile run 5, top run 19 |
-| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,099 placed, 2,460 of them hold buffers; 184,294 in all levels | tile run 5, top run 19 (sign-off) |
+| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,099 placed (2,460 hold buffers by count of the routed database); 184,294 in all levels | tile run 5, top run 19 (sign-off) |
 | Clock-pin slew at TT | <= 60 ps | met | 93.0 ps, 44 pins over | top run 19 (sign-off) |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | SIGNOFF FAIL: 27 checks pass, `slack` and `clocks` fail (listed in `signoff/pending`) | tile run 5, top run 19 |
 
@@ -40,8 +40,8 @@ generation, runs the tile harness with its deliberate faults, runs `signoff`
 on the RTL (lock, design, bench, mutants), takes the tile through global
 placement with its early sign-off, floorplan check and the check's self-test,
 writes the placed tile's abstract, and synthesizes the top for its early
-sign-off. It ends with a line `ci: N passed, N failed`, and takes about 25
-minutes on 8 cores.
+sign-off. It ends with a line `ci: N passed, N failed`, and took 17
+minutes on a fresh clone at commit 05d3e65.
 
 Every result rebuilds from a clean checkout with one command:
 
