@@ -250,9 +250,15 @@ each tile balanced.
 8 ECO outcome
 ================================================================================
 
-The second ECO on run 19 has no recorded outcome: its detailed route had not
-ended when these figures were committed. No ECO result is signed off, and
-the README's figures are run 19's without the ECO.
+The second ECO on run 19 reached the same repair and took the wires off 245
+nets. Its detailed route ran two iterations (774, then 373 violations) and
+stopped again with DRT-1231 at the same pin,
+``u_outq.g_entry[1].word[79]/SE``. The retry at a 2 um reach was stopped by
+hand before its end, since it could not finish with its sign-off in this
+session. The pin's access is therefore lost to the new cell's place, not to
+old wires: the next ECO keeps new cells off old cells' pins (placement
+padding before legalization) or moves that flop. No ECO result is signed
+off, and the README's figures are run 19's without the ECO.
 
 9 Open
 ================================================================================

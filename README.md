@@ -128,8 +128,11 @@ Open:
 - Flat timing fails: interface skew from -49.5 to +72.5 ps at FF against 10 ps
   either way (DR-12), hold -84.1 ps at SS. The tile views hide up to about
   30 ps of the interface's hold against the flat figures.
-- The ECO stage on run 19 (`make top-eco`) is not yet signed off; see
-  `runs/etc_top/run19.rst`, section 8.
+- The ECO stage (`make top-eco`) repairs run 19's sign-off slack on the
+  tile views (setup +10.4 ps, hold -3.4 ps before routing), but its
+  detailed route stops with DRT-1231 at `u_outq.g_entry[1].word[79]/SE`
+  beside a new delay cell; no ECO result is signed off
+  (`runs/etc_top/run19.rst`, sections 6 and 8).
 - One mutant survivor (104) has no test; five more are caught only by the
   tile harness, which `signoff` does not run (`doc/verification.rst`,
   section 4.1).
