@@ -22,3 +22,7 @@ name = "clk_core"
 modes = ["shift"]
 period_ns = 10.0           # 100 MHz scan shift
 uncertainty_ns = [0.008, 0.030]
+
+[[goal]]
+figure = "die_area_um2"    # outline at RTL freeze: 62% utilization after the scan swap gives 5,418 um2 with the core margin; row and site grid
+max = 5450

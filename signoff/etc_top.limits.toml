@@ -80,3 +80,7 @@ load_ff = 5.0
 [[goal]]
 figure = "bench_pixels_per_cycle"   # FIGURE pixels_per_cycle: steady-state output rate, input always valid, output always ready
 min = 0.5                           # 540 Mpixel/s at 1.08 GHz
+
+[[goal]]
+figure = "die_area_um2"    # outline at RTL freeze: 56% utilization (top cells, banks and tile outlines over the core) gives 95,210 um2 with the core margin
+max = 95300
