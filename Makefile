@@ -38,6 +38,13 @@ tile-test:
 	bash tests/tile/run.sh
 
 # ------------------------------------------------------------------------------
+# Feeder harness
+# ------------------------------------------------------------------------------
+.PHONY: feeder-test
+feeder-test:
+	bash tests/feeder/run.sh
+
+# ------------------------------------------------------------------------------
 # Function checks by signoff
 # ------------------------------------------------------------------------------
 bench:
@@ -55,6 +62,7 @@ coverage:
 -include scripts/bumps.mk
 -include scripts/flat.mk
 -include scripts/fpcheck.mk
+-include scripts/reports.mk
 
 clean:
 	rm -rf build/*

@@ -6,7 +6,8 @@ Sarcolite-ETC is verified against a bit-exact reference model in Python. The
 model encodes every test image, and its output is the expected data of a
 self-checking SystemVerilog testbench, ``tb/etc_tb.sv``, that drives
 ``etc_top`` from its ports. The tile has a harness of its own that feeds it
-single blocks. The ``signoff`` command runs the testbench on the RTL and on
+single blocks, and the feeder has one that checks its column stages cycle by
+cycle. The ``signoff`` command runs the testbench on the RTL and on
 both netlists, and measures coverage and mutants. The project's own scripts
 cover the targets that ``signoff`` does not measure.
 
@@ -273,8 +274,11 @@ lengths, alone and together, from a random start and in each cycle of a
 transfer between clocks, is met by ``+test=resets``. The random register
 states come from the gate-level runs of section 4.
 
-3 Tile harness
+3 Unit harnesses
 ================================================================================
+
+3.1 Tile harness
+--------------------------------------------------------------------------------
 
 ``make tile-test`` drives ``etc_tile`` alone from ``tests/cases/tile``, which
 holds 2,542 single blocks, each a line of word, address and pixels. It hands
@@ -299,6 +303,88 @@ window, a root gate stuck open, skipped slots issued) and the one-line RTL
 changes of the five tile survivors of section 4.1, and requires each run to
 fail with its expected miss. All 23 expected outcomes held at commit 4fb75fc
 (``bash tests/tile/run.sh``, CI step ``tile_harness``).
+
+3.2 Feeder harness
+--------------------------------------------------------------------------------
+
+``make feeder-test`` drives ``etc_feeder`` alone from
+``tests/feeder/feeder_tb.sv``, which is written from the specification and
+the interface. The harness acts as the stager, the eight tiles and the output
+queue. The stager reads whenever ``read_ready`` is high and it wants a block.
+Each block has random pixels, a random base and ``PITCH``, and a quarter of
+the bases lie near 2^24 so that addresses wrap. Outside the cycle in which the
+feeder takes them, ``capture_data`` and the read position carry noise. Each
+tile model takes a block on ``feed_valid`` and drives ``feed_ready`` by the
+Sarcolite-ETC interface, section 7.2, with T_START and 512/L from the
+specification, section 5.4. The queue returns one credit per block, in order,
+after the block's result.
+
+The harness checks the following in every cycle:
+
+* Each column stage presents a block in the cycle in which the block enters
+  it, with its pixels and the address base + by * ``PITCH`` + bx, modulo 2^24.
+  In every other cycle the stage presents exactly what it presented in the
+  cycle before, except after an edge of reset. A stage loads only for a block
+  that passes to its column or beyond (the specification, sections 1.1 and
+  6.4). The ``feed_data`` and ``feed_addr`` of a tile therefore change only
+  when a hand-off enters its column's stage.
+* ``feed_valid`` is high at tile k exactly when the block read for turn k
+  reaches its column stage. ``turn`` steps from 0 to 7 only on a hand-off and
+  restarts at 0 after a reset.
+* No hand-off reaches a tile whose ``rst_n`` is low or whose input buffer
+  holds a block.
+* ``read_ready`` is never high with 17 blocks in flight, the 16 queue entries
+  plus one that ``etc_top`` gives the feeder. ``busy`` is high exactly while
+  a block is in flight.
+* Each stage's gate pulses at every edge of reset and, outside reset, only at
+  an edge at which a block enters the stage (sections 6.4 and 6.5).
+* With reads always wanted and every tile at its own pace, reads 64 to 447
+  follow at most 64/L cycles apart (section 5.5).
+
+The specification gives no latency from a read to the column stages. The
+harness takes 4 cycles to column 0 (bank pins, read, capture and the column-0
+stage) and one more per column, as the register stages of the stager and the
+feeder give it. The tiles' ``rst_n`` (``column_rst_n``) is checked only as the
+condition of a hand-off.
+
+Every run has four phases: the rate phase of 448 blocks with the output
+always ready, 24 windows of random read and output gaps with slow tiles and
+one output stall that uses every credit, 16 resets of 1 to 20 cycles in
+traffic (half of them while a block is on its way to its tile), and a drain.
+Four runs must pass: seeds 1 and 2 from random starts, seed 3 from all ones,
+and seed 4 at L = 4. The figures of the seed-1 run are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Seed 1, L = 2
+   * - Blocks read, handed off, lost to a reset
+     - 1,412, 1,410, 2
+   * - Resets
+     - 17
+   * - Cycles per block in the rate phase (64/L = 32)
+     - 31.48
+   * - Blocks in flight, most
+     - 17
+   * - Loads of column stages 0 to 3
+     - 1,410, 1,050, 700, 350
+   * - Hold checks per column stage
+     - 48,016 to 49,076
+   * - Cycles
+     - 49,659
+
+Each check is seen to fail. ``tests/feeder/run.sh`` runs deliberate faults of
+the harness's own inputs: a wrong pixel bit and a wrong address bit expected,
+the expected timing one cycle late, tiles that raise ``feed_ready`` 24 cycles
+before their buffer is free, a tile reset seen 8 cycles longer, a credit limit
+of 16 and of 18, a ``block_out`` with no block in flight, slower tiles in the
+rate phase and a tile that stays not ready. It also makes two one-line changes
+in a copy of the RTL: the change of survivor 104 (section 4.1), and the reset
+term taken out of the enable of the column stages' gates. Each run must fail
+with its expected miss. All 16 expected outcomes held on the frozen RTL of
+commit 43c9113 (``make feeder-test``, 26 s, CI step ``feeder_harness``).
 
 4 Sign-off checks
 ================================================================================
@@ -332,11 +418,12 @@ in ``+test=workload``. The checks that apply to verification are listed below.
        control logic.
      - CI, from the first landing whose testbench passes
      - Passed: 28 of 30 and 16 of 20 at the top; 26 of 30 and 16 of
-       20 at the tile; 6 survivors open (section 4.1)
+       20 at the tile; 6 survivors at the top, each caught only by a
+       harness of section 3 (section 4.1)
    * - coverage
      - The runs reach 90% of the RTL's lines and branches.
      - CI, from RTL freeze
-     - Passed: 100% of lines and branches
+     - Passed: 100% of lines and branches at the top
    * - gatesim
      - Every run passes on the synthesized and the final netlist, from three
        random starts and from all ones. This covers DR-6.
@@ -352,6 +439,19 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - ``make signoff``
      - Passed at the tile (run 5, 4.94 mW) and the top (run 19, 64.33 mW
        with the tiles and banks)
+
+CI runs the function checks of ``etc_top`` in one ``signoff`` run, step
+``signoff_function`` of ``scripts/ci.sh``::
+
+    signoff run signoff/etc_top.toml --only lock,design,bench,mutants,coverage \
+      --out build/signoff-only/function -j 8
+
+The design check and the twelve runs are built and run once for both the
+mutants and the coverage check. At commit 31c56db this run gave ``SIGNOFF
+PARTIAL`` with all five checks passed: 28 of 30 and 16 of 20 mutants, 100% of
+lines and branches, in 383 s with 8 threads. The function checks of
+``etc_tile`` run only in ``make signoff``. ``make bench``, ``make mutants``
+and ``make coverage`` run subsets of the same checks outside CI.
 
 4.1 Surviving mutants
 --------------------------------------------------------------------------------
@@ -380,7 +480,8 @@ again before use. The check's proof of equivalence does not finish on the
 whole design. The testbench cannot see these registers either, because
 ``signoff`` fails its design check (item ``bench/inside``) on any reference
 into ``dut``. The table below gives each survivor, why no port changes, and
-the check of the tile harness (section 3) that fails on it.
+the check of the tile harness (section 3.1) or the feeder harness (section
+3.2) that fails on it.
 
 .. list-table::
    :header-rows: 1
@@ -395,45 +496,50 @@ the check of the tile harness (section 3) that fails on it.
        ``func`` whenever the root clock runs
      - The sum registers reload the pin registers, which change only on a
        hand-off. The hand-off loads the sums one cycle later in any case.
-     - Harness: base sums gate open at an edge with no load (the
+     - Tile harness: base sums gate open at an edge with no load (the
        specification, section 6)
    * - 26
      - Reset term of the enable of ``u_tile7.u_pin_cg`` held at 0
      - The pin registers have no reset, and every hand-off loads them before
        their use.
-     - Harness: pin gate closed at an edge of reset (section 6.5)
+     - Tile harness: pin gate closed at an edge of reset (section 6.5)
    * - 93
      - Enable of ``u_tile0.u_base.u_levels_cg`` held at 1
      - The level registers reload from sums that change only on a hand-off,
        one cycle before the levels load in any case.
-     - Harness: base levels gate open at an edge with no load (section 6)
+     - Tile harness: base levels gate open at an edge with no load (section 6)
    * - 103
      - ``distance_valid`` of lane 0 of ``u_tile3`` set to 1 in reset
      - After each reset one lane result with no slot reaches the
        accumulator, as the first pixel group of table 0. Only the running
        total takes it, and the next block's first group loads the total
        again. No entry and no result changes.
-     - Harness: lane result valid with no issued slot (section 1.3)
+     - Tile harness: lane result valid with no issued slot (section 1.3)
    * - 104
      - Load of the feed stage of column 1 held at 1
      - The stage also takes blocks bound for column 0, so the feed data at
        tiles 1 and 5 changes while their ``feed_valid`` is low. Their pin
        registers load only on ``feed_valid``, and column 2 still takes each
        block one cycle after column 1.
-     - None. ``etc_feeder`` has no harness of its own.
+     - Feeder harness: column 1 stage changed with no hand-off entering
+       it, and its gate open at an edge with no hand-off entering (the
+       specification, section 6.4)
    * - 109
      - ``sum_valid`` held at 1 in the stage-busy term of the accumulator of
        ``u_tile0``, so the tile's root gate stays open
      - Every register under the root gate has a gate of its own or reloads
        an unchanged value.
-     - Harness: root gate open in idle (sections 6.1 and 9.1)
+     - Tile harness: root gate open in idle (sections 6.1 and 9.1)
 
 ``make tile-test`` makes each of the five tile changes in a copy of the RTL,
-with LANES = 2, and requires the harness to fail on it with the miss named
-above. These five stay survivors in the count of ``signoff``, whose mutants
-check runs only the testbench of ``etc_top``. Survivor 104 has no test. A
-test for it needs a check on the feed stage, which only a harness of
-``etc_feeder`` can make.
+with LANES = 2, and requires the tile harness to fail on it with the miss
+named above. ``make feeder-test`` makes the change of survivor 104 in a copy
+of the RTL (``load`` of the column-1 stage ORed with 1) and requires the
+feeder harness to fail on it. Both run in CI. All six stay survivors in the
+count of ``signoff``, whose mutants check runs only the testbench of
+``etc_top``. The five tile survivors are caught only by the tile harness, and
+survivor 104 only by the feeder harness. The function run of CI at commit
+31c56db (section 4) leaves the same six survivors.
 
 5 Project scripts
 ================================================================================

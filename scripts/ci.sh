@@ -29,16 +29,19 @@ step() {
 }
 
 # ------------------------------------------------------------------------------
-# Model, vectors and tile harness
+# Model, vectors and harnesses
 # ------------------------------------------------------------------------------
 step model_tests      make model-test
 step vectors_current  make vectors-check
 step tile_harness     make tile-test
+step feeder_harness   make feeder-test
 
 # ------------------------------------------------------------------------------
 # Function checks by signoff
 # ------------------------------------------------------------------------------
-step signoff_function make mutants JOBS=8
+# One run, so that design and bench run once for both mutants and coverage.
+step signoff_function signoff run signoff/etc_top.toml \
+  --only lock,design,bench,mutants,coverage --out build/signoff-only/function -j 8
 
 # ------------------------------------------------------------------------------
 # Tile through global placement, with its early sign-off and floorplan check
