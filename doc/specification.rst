@@ -12,8 +12,8 @@ Each tile is planned at 22,000 cells and the top's own logic at 13,000.
 
 What is seen at the ports and registers is fixed in the Sarcolite-ETC
 interface. This specification gives the function behind it, the encoding
-rules, the schedule, clock gating, resets, the clock-domain crossings and the
-power and physical targets.
+rules, the schedule, clock gating, resets, the clock-domain crossings, the
+power and physical targets and the floorplan.
 
 1 Function
 ================================================================================
@@ -784,3 +784,419 @@ Cells                            Tile 22,000 planned, top 13,000 planned,
 
 Flops and clock buffers are RVT. Tiles route on M1 to M6, and the top routes
 signals up to M7, with M8 and M9 for power.
+
+10 Floorplan
+================================================================================
+
+``etc_top`` is a 447.228 x 209.25 um die. Two rows of four tiles lie on its
+north and south core edges, and the spine between them holds the banks and
+the top's logic. The flow's scripts size both outlines from the synthesized
+areas, so they are fixed for a given netlist. Positions, counts and
+utilization below are measured on the layouts of top run 19 and tile run 5.
+
+10.1 Tile outline
+--------------------------------------------------------------------------------
+
+The tile is 2:1 with its long edge horizontal. Its outline is sized from the
+cell area after the scan swap at 62% utilization, counted as cells and taps
+over the core. With a margin of 1.08 um (four rows, twenty sites) on each
+side, a die of height H has a core of (2H - 2.16) x (H - 2.16) um. The
+lowest height in whole rows whose core reaches the area needed at 62% is
+52.11 um (193 rows). The terms are given below (``flow/etc_tile/config.mk``).
+
+=============================== ==============================================
+Term                            Value
+=============================== ==============================================
+Cells after the scan swap       3,130.7 um2: 22,189 cells, the 2,973 flops
+                                counted as ``SDFHx1``
+Taps                            22 um2, 744 cells
+Core at 62%                     5,085 um2
+Core (``CORE_AREA``)            102.06 x 49.95 um, 1,890 sites by 185 rows,
+                                5,097.9 um2
+Die (``DIE_AREA``)              104.22 x 52.11 um, 5,430.9 um2
+Die-area limit                  5,450 um2
+=============================== ==============================================
+
+Utilization is 61.84% after the scan swap and 64.22% on the routed tile,
+which adds hold and repair buffers (tile run 5).
+
+10.2 Top outline
+--------------------------------------------------------------------------------
+
+``flow/etc_top/floorplan.tcl`` sizes the top from its synthesized netlist
+before the floorplan is initialized. The core is four tiles and three
+channels wide. The spine is as tall as 56% utilization asks, counted as the
+top's cells after the scan swap, the banks and the tile outlines over the
+core. The terms of run 19's floorplan are given below.
+
+=============================== ==============================================
+Term                            Value
+=============================== ==============================================
+Top cells after the scan swap   3,060.5 um2: 17,070 cells, the 6,129 flops
+                                counted as ``SDFH``
+Banks                           4 x 16.72 x 84 um = 5,617.9 um2
+Tile outlines                   8 x 104.22 x 52.11 um = 43,447.2 um2
+Core at 56%                     52,125.6 / 0.56 = 93,081 um2
+Column pitch                    114.048 um, the largest multiple of 0.432 um
+                                not above a tile's width plus 10 um. 0.432 um
+                                is the least common multiple of the 0.054 um
+                                site and the 0.048 um M5 track, so the pins
+                                of every copy land on the tracks.
+Channel                         9.828 um
+Core width                      3 x 114.048 + 104.22 = 446.364 um
+Spine                           93,081 / 446.364 - 2 x 52.11 = 104.31 um,
+                                rounded up to 387 rows: 104.49 um. The
+                                minimum is 96.12 um (the 84 um banks and 6 um
+                                of rows above and below).
+Core (``CORE_AREA``)            446.364 x 208.71 um, 93,160.6 um2, 55.95%
+Die (``DIE_AREA``)              0.432 um margin east and west, one row
+                                (0.27 um) north and south: 447.228 x
+                                209.25 um, 93,582.5 um2
+Die-area limit                  95,300 um2
+=============================== ==============================================
+
+Utilization is 56.14% after the scan swap and taps at the floorplan, and
+56.98% on the routed top (top run 19, sign-off).
+
+10.3 Tiles and channels
+--------------------------------------------------------------------------------
+
+``flow/etc_top/macros.tcl`` places each tile by the number in its name. Tile
+k lies in column k mod 4. The north row is mirrored about the x axis (MX), so
+its pins face south to the spine. The south row is unrotated (R0), with its
+pins north. Mirroring keeps the pins' west-to-east order, so one abstract
+serves both rows. The origins in run 19 are listed below.
+
+============ ====== =========== ============ ============
+Instance     Row    Orientation x (um)       y (um)
+============ ====== =========== ============ ============
+``u_tile0``  North  MX          0.432        156.870
+``u_tile1``  North  MX          114.480      156.870
+``u_tile2``  North  MX          228.528      156.870
+``u_tile3``  North  MX          342.576      156.870
+``u_tile4``  South  R0          0.432        0.270
+``u_tile5``  South  R0          114.480      0.270
+``u_tile6``  South  R0          228.528      0.270
+``u_tile7``  South  R0          342.576      0.270
+============ ====== =========== ============ ============
+
+The six channels are 9.828 um wide, within the 10 um limit. They carry
+routing only. Above a tile the top has only M7 for signals, and M7 runs
+north to south. A cell in a channel would need a horizontal step over a tile
+to reach its pins, which no layer offers. The rows of both tile bands are
+therefore removed and each channel holds a placement blockage.
+``flow/etc_top/spine_cells.tcl`` moves any cell that the placer or the
+resizer leaves over a tile or in a channel to the nearest spine edge, before
+legalization.
+
+10.4 Spine
+--------------------------------------------------------------------------------
+
+The spine is 104.49 um tall, from y = 52.38 to 156.87 um. Its contents are
+listed below. Each position is the 10th to 90th percentile of the group's
+flops in run 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 10 18 16 34
+
+   * - Group
+     - Flops
+     - x (um)
+     - y (um)
+     - Placement and reason
+   * - Banks ``u_bank0`` to ``u_bank3``
+     - --
+     - 19.232, 43.952, 68.672 and 93.392, each 16.72 wide
+     - 62.64 to 146.64
+     - R0, side by side under column 0 and centred in the spine. Each has an
+       8.0 um channel for its M4 pins on its west edge. The read and write
+       buses stay within column 0, so only the feed and the results run
+       along the spine (DR-9).
+   * - Stager input register
+     - 128
+     - 1.9 to 3.5
+     - 93.8 to 145.7
+     - In the 10.8 um stager strip at the west edge, level with the data
+       pins
+   * - Stager write buffer
+     - 417
+     - 5.0 to 16.2
+     - 94.1 to 148.4
+     - In the strip and bank 0's pin channel
+   * - Bank write-data registers
+     - 4 x 128
+     - 15.5 to 17.9, 39.2 to 42.6, 64.8 to 67.3, 87.3 to 91.1
+     - 104.9 to 134.9
+     - In each bank's pin channel
+   * - Read capture
+     - 384
+     - 14.3 to 90.7
+     - 64.4 to 96.0
+     - Between the banks
+   * - Feed stage, column 0
+     - 408
+     - 14.3 to 90.6
+     - 64.1 to 99.5
+     - Beside the read capture
+   * - Feed stage, column 1
+     - 408
+     - 32.2 to 181.7
+     - 126.0 to 153.8
+     - Between the stage before it and its tiles' feed pins
+   * - Feed stage, column 2
+     - 408
+     - 130.4 to 190.9
+     - 55.8 to 81.7
+     - As column 1
+   * - Feed stage, column 3
+     - 408
+     - 263.3 to 357.7
+     - 142.4 to 152.7
+     - As column 1
+   * - Result path, north row
+     - 4 x 89
+     - 105.5 to 434.0
+     - 148.6 to 155.4
+     - One stage a column along the spine's north edge, each between its
+       tiles' result pins and the stage after it toward the output queue
+   * - Result path, south row
+     - 4 x 89
+     - 90.7 to 434.3
+     - 53.6 to 65.7
+     - The same along the south edge
+   * - Output queue, 16 entries
+     - 1,408
+     - 406.6 to 440.8
+     - 74.7 to 130.0
+     - Under column 3 at the east edge, around the block output pins
+   * - APB
+     - 325
+     - 195.0 to 232.8
+     - 140.0 to 152.7
+     - Under the middle north channel, which holds the APB pins
+
+A tile's feed pins take the west 80% of its edge (section 10.5). The placer
+sets each feed stage between the stage before it and those pins, so the
+stages of columns 1 to 3 lie up to one column west of the tiles that they
+feed. Top run 16's global route counts 622 to 732 nets across each column
+boundary inside the spine, against 6,516 horizontal tracks on M2, M4 and M6
+(``runs/etc_top/run16_column_crossings.txt``). Run 19's global route has no
+overflow.
+
+10.5 Pins
+--------------------------------------------------------------------------------
+
+``flow/etc_top/pins.tcl`` places the top's 371 signal pins by interface, as
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 8 10 48
+
+   * - Ports
+     - Edge
+     - Layer
+     - Position (um)
+   * - ``s_axis_tdata[127:0]``
+     - West
+     - M4
+     - y = 101.87 to 138.44. Bit i lies level with the banks' ``wd_in[i]``,
+       so the write bus runs straight east.
+   * - ``clk_core``
+     - West
+     - M4
+     - y = 104.604, 0.021 um off the spine's axis
+   * - ``s_axis_tvalid``, ``s_axis_tlast``, ``s_axis_tready``,
+       ``s_axis_tuser[23:0]``, ``rst_core_n``
+     - West
+     - M4
+     - y = 93.52 to 101.29, below the data
+   * - ``m_blk_*``, 90 pins
+     - East
+     - M4
+     - y = 91.79 to 117.42, centred on the axis
+   * - ``apb_*``, ``pclk``, ``presetn``, ``scan_en``
+     - North
+     - M5, M7
+     - x = 219.71 to 227.22, above the channel between ``u_tile1`` and
+       ``u_tile2``
+   * - Scan chains 0 to 3, 8 to 11, 16 and 17
+     - North
+     - M5, M7
+     - x = 108.54 to 110.69, above the channel between ``u_tile0`` and
+       ``u_tile1``
+   * - Scan chains 4 to 7, 12 to 15, 18 and 19
+     - North
+     - M5, M7
+     - x = 336.77 to 338.75, above the channel between ``u_tile2`` and
+       ``u_tile3``
+   * - ``VDD``, ``VSS``
+     - --
+     - M9
+     - No port in the database. The bumps feed the M9 straps (section 10.8).
+
+A north pin's net drops down a channel into the spine, because over a tile
+the top has only M7. The north pins use every third M5 and M7 track and keep
+0.2 um clear of the power straps.
+
+``flow/etc_tile/pins.tcl`` places the tile's 506 signal pins on M5 on its
+north edge, one every 4 tracks (0.192 um), in the order below. The feed
+arrives from the west and the results leave to the east. The clock and reset
+sit at the middle, and chain 0 runs through the tile's west half and chain 1
+through its east half. Positions are in the tile's own coordinates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 75 25
+
+   * - Pins, west to east
+     - x (um)
+   * - ``scan_in[0]``, ``scan_en``, ``feed_valid``, ``feed_addr[23:0]``,
+       ``feed_data[191:0]``
+     - 3.61 to 45.47
+   * - ``scan_out[0]``, ``clk_core``, ``rst_n``, ``scan_in[1]``
+     - 45.66 to 46.24
+   * - ``feed_data[383:192]``
+     - 46.43 to 83.10
+   * - ``feed_ready``, ``res_valid``, ``res_addr[23:0]``,
+       ``res_data[63:0]``, ``scan_out[1]``
+     - 83.29 to 100.57
+
+The tile's supply pins are its ten VDD and ten VSS straps on M6.
+
+10.6 Routing layers
+--------------------------------------------------------------------------------
+
+The layers of each level are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 36 30
+
+   * - Level
+     - Signals
+     - Power
+     - Measured
+   * - ``etc_tile``
+     - M2 to M6, and M1 inside cells
+     - M1 and M2 rails, M5 and M6 straps, supply pins on M6
+     - No signal net above M6 (tile run 5)
+   * - ``etc_top``
+     - M2 to M7. Over the tiles only M7.
+     - M1 and M2 rails, M5 and M6 in the spine, M7 over the whole die, M8
+       and M9 mesh, fed on M9
+     - No signal net above M7. 1,655.5 um of the 534,429 um of signal wire
+       is on M7 (top run 19).
+
+10.7 Power grid
+--------------------------------------------------------------------------------
+
+The tile's grid (``flow/etc_tile/pdn.tcl``) keeps the kit's 5.4 um strap
+pitch over the whole core, since its share of the static drop is 1.0%. Its
+layers are listed below. The gap is the space between the VSS and VDD straps
+of a pair.
+
+====== ========== ========== ========== ========== ======== ======================
+Layer  Direction  Width (um) Pitch (um) Gap (um)   Per net  Role
+====== ========== ========== ========== ========== ======== ======================
+M1, M2 Horizontal 0.018      0.54       --         93       Rails on the rows
+M5     Vertical   0.12       5.4        0.072      19       Straps
+M6     Horizontal 0.288      5.4        0.096      10       Straps, supply pins
+====== ========== ========== ========== ========== ======== ======================
+
+The top's grid (``flow/etc_top/pdn.tcl``, with the M5 and M7 patterns in
+``flow/etc_top/config.mk``) is listed below. Positions are die coordinates,
+and the counts are those of run 19.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 12 9 9 24 12 26
+
+   * - Layer
+     - Direction
+     - Width (um)
+     - Pitch (um)
+     - Position (um)
+     - Per net
+     - Role
+   * - M1, M2
+     - Horizontal
+     - 0.018
+     - 0.54
+     - On the rows
+     - --
+     - Rails in the spine
+   * - M5
+     - Vertical
+     - 0.12
+     - 5.4
+     - VSS at x = 0.732, VDD 0.192 east
+     - 83
+     - In the spine and the channels. They reach the banks' M4 supply pins.
+   * - M6
+     - Horizontal
+     - 0.288
+     - 10.8
+     - Gap 0.096
+     - 10 across the spine
+     - Half the kit's density, because the feed runs east on M6
+   * - M7
+     - Vertical
+     - 0.544
+     - 10.8
+     - VSS at x = 2.7, VDD 5.4 east
+     - 41 VDD, 42 VSS
+     - Whole die. Over a tile they land on its M6 supply pins.
+   * - M8
+     - Horizontal
+     - 1.6
+     - 10.0
+     - VSS at y = 2.0, VDD at y = 7.0
+     - 21
+     - Mesh
+   * - M9
+     - Vertical
+     - 1.6
+     - --
+     - Three straps 6 um apart under each bump column, VDD at x = 25 + 50i
+       and VSS at x = 50 + 50i
+     - 27 VDD, 25 VSS
+     - Bump straps
+
+The vias from M6 to M7, in the spine and onto the tiles' pins, use a cut
+pitch of 0.078 um, and those from M8 to M9 a cut pitch of 0.114 um. The
+kit's deck accepts these on the wide straps. The other vias use the
+generator's defaults. The banks' M4 supply pins connect to the M5 straps
+above them, inside a 0.54 um halo.
+
+10.8 Supply feed and static IR drop
+--------------------------------------------------------------------------------
+
+The IR analysis assumes the GPU's bump field. VDD bumps lie at (25 + 50i,
+25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, each under a 16 um
+pad. ``scripts/bump_sources.py`` feeds each M9 strap under a pad at three
+points 6 um apart. Over run 19's floorplan this gives 36 VDD bumps with 324
+points and 32 VSS bumps with 264 points (``signoff/etc_top.bumps.toml``).
+The tile is fed where the top's M7 straps land on its M6 pins: 90 VDD points
+from ``u_tile7`` and 100 VSS points from ``u_tile4``, the copies that give
+each net its largest drop inside the tile (``signoff/etc_tile.bumps.toml``).
+``make bumps-check`` compares both files with a fresh generation.
+
+The 3% limit per rail, 21 mV at 0.70 V, is shared between the levels as
+below, since their drops add.
+
+================================ ====== ============ ============ ===========================
+Level                            Share  VDD          VSS          Run
+================================ ====== ============ ============ ===========================
+``etc_top``, to the tiles' pins  2.0%   0.82%        0.92%        Top run 19, sign-off.
+                                        (5.71 mV)    (6.44 mV)    Estimate.
+``etc_tile``                     1.0%   0.23%        0.27%        Tile run 5, fed at the
+                                                                  top's M7 landings
+Both                             3%     1.05%        1.19%
+================================ ====== ============ ============ ===========================
+
+The top's figures are estimates. The tiles enter as their abstract, each
+drawing its own run's 4.941 mW at its supply pins. Each bank draws the
+3.04 mW of its typical-only view plus the 2.5 mW that the analysis assumes
+for an SRAM. The top's total is the workload's 64.33 mW at TT.

@@ -1,0 +1,259 @@
+================================================================================
+Sarcolite-ETC integration notes
+================================================================================
+
+Sarcolite-ETC encodes resolved render bins into ETC1 blocks for the L2 write
+path. It is delivered as the hard block ``etc_top``, a 447.228 x 209.25 um
+die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
+``fakeram_256x128`` SRAMs. The ports and registers are specified in the
+Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
+specification, section Floorplan.
+
+``etc_tile`` is signed off (tile run 5). ``etc_top`` is not signed off: top
+run 19 fails the sign-off checks ``slack`` and ``clocks``, which stand in
+``signoff/pending`` (section 9).
+
+1 Instantiation
+================================================================================
+
+The GPU carries two instances of ``etc_top``, one per render back-end. Each
+instance takes its back-end's bins on the west edge, returns blocks to the L2
+write path on the east edge and is controlled over APB3 on the north edge.
+The two instances share no logic. The interfaces are listed below.
+
+=================== ============================================== ========== =====
+Interface           Ports                                          Clock      Edge
+=================== ============================================== ========== =====
+Pixel input         ``s_axis_tdata[127:0]``, ``s_axis_tvalid``,    clk_core   West
+                    ``s_axis_tready``, ``s_axis_tlast``,
+                    ``s_axis_tuser[23:0]``
+Block output        ``m_blk_valid``, ``m_blk_ready``,              clk_core   East
+                    ``m_blk_data[63:0]``, ``m_blk_addr[23:0]``
+APB3 control        ``apb_paddr[11:0]``, ``apb_psel``,             pclk       North
+                    ``apb_penable``, ``apb_pwrite``,
+                    ``apb_pwdata[31:0]``, ``apb_prdata[31:0]``,
+                    ``apb_pready``, ``apb_pslverr``
+Core clock, reset   ``clk_core``, ``rst_core_n``                   clk_core   West
+APB clock, reset    ``pclk``, ``presetn``                          pclk       North
+Test                ``scan_en``, ``scan_in[19:0]``,                both       North
+                    ``scan_out[19:0]``
+=================== ============================================== ========== =====
+
+2 Clocks
+================================================================================
+
+Both clocks are defined at their ports. The block generates and divides no
+clock. Its clock trees are described in the Sarcolite-ETC specification,
+section Clocking.
+
+============ ================== ================ =========== ==================================
+Clock        Function mode      Shift mode       Setup       Source
+                                                 uncertainty
+============ ================== ================ =========== ==================================
+``clk_core`` 0.925 ns,          10 ns (100 MHz)  30 ps       The clock of the render back-end's
+             1.081 GHz at SS,                                pixel output and of the L2 write
+             0.63 V, 100 C                                   path, since both interfaces are
+                                                             timed on it
+``pclk``     5.0 ns (200 MHz)   10 ns (100 MHz)  150 ps      The APB bus clock, asynchronous to
+                                                             ``clk_core``
+============ ================== ================ =========== ==================================
+
+Hold uncertainty is 8 ps on both clocks. Every crossing between the clocks
+lies inside the block, so the chip needs no timing relation between
+``clk_core`` and ``pclk``.
+
+3 Resets
+================================================================================
+
+Both resets are active low and asserted asynchronously. Each passes through a
+two-flop synchronizer in each clock domain and releases on the second rising
+edge of its clock after the port rises. The minimum lengths are given below.
+
+=============== ============= ======================== ==========================
+Reset           Own domain    Minimum length           Port timing
+=============== ============= ======================== ==========================
+``rst_core_n``  ``clk_core``  16 ``clk_core`` cycles   At most 925 ps from the
+                                                       port, hold not timed
+``presetn``     ``pclk``      4 ``pclk`` cycles        At most 925 ps from the
+                                                       port, hold not timed
+=============== ============= ======================== ==========================
+
+Each reset port reaches only the asynchronous pins of its synchronizers, so
+neither needs a relation to either clock. Either reset may be applied alone,
+and both may be applied and released in any order. The ports' behaviour
+during each reset and after it is specified in the Sarcolite-ETC
+specification, section Resets, and in the Sarcolite-ETC interface,
+section 5.3.
+
+4 Port timing
+================================================================================
+
+Each interface has a budget at its edge, given below from
+``constraints/etc_top.sdc``. The budget is the delay outside the block, as an
+input delay on the inputs and an output delay on the outputs. Every budget
+has a hold-side delay of 0 ps. Each input but ``scan_en`` is driven by a
+``BUFx2_ASAP7_75t_R``, and each output drives 5 fF.
+
+======= ================================== ============ ======== ==========
+Edge    Ports                              Clock        Mode     Budget
+======= ================================== ============ ======== ==========
+West    ``s_axis_*``                       ``clk_core`` func     370 ps
+East    ``m_blk_*``                        ``clk_core`` func     460 ps
+North   ``apb_*``                          ``pclk``     func     2.5 ns
+North   ``scan_in[18:0]``,                 ``clk_core`` shift    2.0 ns
+        ``scan_out[18:0]``
+North   ``scan_in[19]``, ``scan_out[19]``  ``pclk``     shift    2.0 ns
+======= ================================== ============ ======== ==========
+
+The budgets count from the clock at the block's registers, taken at the
+register whose arrival lies nearest the mean. The chip's registers on these
+interfaces must therefore see the clock at the same time as the block's own.
+In top run 19 the mean register arrival of ``clk_core`` is 849.5 ps at SS and
+465.7 ps at FF, and that of ``pclk`` 206.0 ps at SS and 103.3 ps at FF. The
+scan data ports are not timed for setup in ``func``.
+
+5 Pins
+================================================================================
+
+The block has 371 signal pins, each on the edge of its interface, as listed
+below. Exact positions are in the Sarcolite-ETC specification, section
+Floorplan, and in the LEF.
+
+====== ====== ===== ==========================================================
+Edge   Layer  Pins  Contents
+====== ====== ===== ==========================================================
+West   M4     157   Pixel input, ``clk_core`` on the spine's axis
+                    (y = 104.604 um), ``rst_core_n``
+East   M4     90    Block output, centred on the spine's axis
+North  M5, M7 124   APB3, ``pclk``, ``presetn`` and ``scan_en`` above the
+                    middle channel of the north tile row, the scan data pins
+                    above the two outer channels
+====== ====== ===== ==========================================================
+
+The block uses every layer up to M9: signals up to M7, and M8 and M9 for its
+power mesh.
+
+6 Supplies and IR drop
+================================================================================
+
+The block has one supply pair, ``VDD`` and ``VSS``, in one voltage domain.
+The bumps feed vertical M9 straps, three under each column of the assumed
+bump field, which the static IR analysis takes from the GPU: VDD bumps at
+(25 + 50i, 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um from the
+block's origin, each under a 16 um pad. The figures below hold for that
+placement against the bumps. Another placement needs the analysis again
+(``make bumps``, then the top's sign-off).
+
+The routed database has no ``VDD`` or ``VSS`` port. ``write_abstract_lef``,
+as the hand-off runs it, makes the whole grid, M1 to M9, the LEF's ``VDD``
+and ``VSS`` pins (read on top run 19's database).
+
+The limit of 3% per rail, 21 mV at 0.70 V, is shared between the levels as
+below.
+
+======================== ====== ============ ============ =========================
+Level                    Share  VDD          VSS          Run
+======================== ====== ============ ============ =========================
+``etc_top``, measured to 2.0%   0.82%        0.92%        Top run 19, sign-off.
+the tiles' pins                                           Estimate.
+``etc_tile``             1.0%   0.23%        0.27%        Tile run 5, fed at the
+                                                          top's M7 landings
+Both                     3%     1.05%        1.19%
+======================== ====== ============ ============ =========================
+
+The top's figures rest on the tile's abstract, each tile drawing its own
+run's 4.941 mW at its pins, and on the banks' typical-only view, each bank
+drawing 3.04 mW plus the 2.5 mW that the analysis assumes for an SRAM. The
+block draws 64.33 mW in the testbench's workload at TT on that basis (top run
+19, estimate).
+
+7 Delivered views
+================================================================================
+
+``make handoff`` writes the views into ``build/handoff/`` from the signed-off
+build, after ``make signoff``. Nothing under ``build/`` is committed. The
+views, and what each leaves out, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 46
+
+   * - View
+     - Content
+     - Left out
+   * - GDS
+     - ``etc_top`` with the layout of the eight tiles merged
+     - The kit has no layout of ``fakeram_256x128``, so the four banks are
+       empty cells.
+   * - LEF
+     - The block's outline, pins and obstructions
+     - --
+   * - Liberty
+     - The block at SS, TT and FF
+     - Interface arcs only, with no path between the block's own
+       registers
+   * - Netlists
+     - The final netlists of ``etc_top`` and ``etc_tile``
+     - The banks are instances of ``fakeram_256x128`` with no netlist of
+       their own. The testbench's model is ``tb/models/fakeram_256x128.sv``.
+   * - SPEF
+     - Extracted parasitics at SS, TT and FF
+     - --
+   * - SDC
+     - One file for each mode, ``func`` and ``shift``
+     - --
+
+The banks have only the kit's typical view. Every corner uses it, with a 10%
+derate on its delays, so every timing figure through a bank is an estimate.
+
+8 Scan
+================================================================================
+
+The block has 20 scan chains with one shared enable, all on the north edge.
+The chains are listed below.
+
+=========== ========================== ============ =========================
+Chains      Flops                      Clock        Run
+=========== ========================== ============ =========================
+0 to 15     Tile k holds chains 2k     ``clk_core`` Tile run 5
+            (1,486 flops) and 2k + 1
+            (1,487 flops)
+16 to 18    1,990 each, the top's      ``clk_core`` Top run 19
+            ``clk_core`` flops
+19          159, the ``pclk`` flops    ``pclk``     Top run 19
+=========== ========================== ============ =========================
+
+In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1, and
+the scan data ports have 2.0 ns budgets. ``scan_en`` is 0 in ``func``. Every
+clock gate has its test enable on ``scan_en``, so every gate is open in
+shift. No chain mixes clocks. The eight flops of the four reset synchronizers
+are on no chain, since they have asynchronous resets and no scan twin. A chain
+of N flops delivers at its ``scan_out``, N shift cycles later, exactly the bit
+taken at its ``scan_in``. The flush through all 20 chains, 29,913 flops,
+passes on the final netlists of top run 19 and tile run 5 with both resets
+held high (``make checks``). Capture is not a timed mode.
+
+9 Open items
+================================================================================
+
+The open items stand as follows.
+
+* Top timing (``signoff/pending``): setup -32.8 ps on one path from
+  ``u_tile1/res_valid``, and hold misses at ``u_tile1``'s feed pins at every
+  corner (-52.2 ps at SS). ``u_tile1``'s clock pin leads the top's mean
+  register arrival by 173 ps at FF against the tile's 211 ps insertion.
+* Clock-pin slew at TT: 93.0 ps on the stager's input flops, against 60 ps
+  (``signoff/pending``).
+* Flat timing fails: interface skew from -49.5 to +72.5 ps at FF against
+  10 ps either way (DR-12), hold -84.1 ps at SS. The tile views hide up to
+  about 30 ps of the interface's hold against the flat figures.
+* The ECO stage (``make top-eco``) repairs run 19's sign-off slack on the
+  tile views (setup +10.4 ps, hold -3.4 ps before routing), but its detailed
+  route stops with DRT-1231 at ``u_outq.g_entry[1].word[79]/SE`` beside a new
+  delay cell. No ECO result is signed off (``runs/etc_top/run19.rst``,
+  sections 6 and 8).
+* One mutant survivor (104) has no test. Five more are caught only by the
+  tile harness, which ``signoff`` does not run (the Sarcolite-ETC
+  verification plan, section 4.1).
+* ``u_bank1.u_ram`` is clocked 46 ps after the mean register arrival at FF,
+  its tree node having no tap buffer to remove.
