@@ -63,6 +63,7 @@ coverage:
 -include scripts/flat.mk
 -include scripts/fpcheck.mk
 -include scripts/reports.mk
+-include scripts/handoff.mk
 
 clean:
 	rm -rf build/*
