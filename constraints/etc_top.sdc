@@ -52,6 +52,25 @@ set_timing_derate -late  -net_delay  1.05
 set_timing_derate -early -cell_delay 0.90 [get_lib_cells */fakeram_256x128]
 set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 
+# The tile's Liberty view holds its hold arcs without derates, so the 5% on
+# the tile's own clock to its pin registers and on its input paths is
+# missing where a top path ends at a tile pin. It comes back as hold
+# uncertainty at the tile clock pins. The figures are the gap between flat
+# timing and the views at the same u_tile1 feed pins in top run 19 (hold
+# -84.1 against -52.2 ps at SS, -51.9 against -29.5 at TT, -35.6 against
+# -19.7 at FF), rounded up. The flow holds two corners at once and takes the
+# slow figure. Flat timing reads the tile's netlist, which has no such cell.
+# The setup arcs lack the same derate, but flat timing of run 19 left every
+# tile input at least 160 ps of setup slack at SS.
+set etc_top_corner SS
+if {[info exists ::env(SIGNOFF_CORNER)]} {
+  set etc_top_corner $::env(SIGNOFF_CORNER)
+}
+set etc_top_tile_gap [dict get {SS 32 TT 23 FF 16} $etc_top_corner]
+if {[llength [get_lib_cells -quiet */etc_tile]]} {
+  set_clock_uncertainty -hold [expr {8 + $etc_top_tile_gap}] [get_pins u_tile*/clk_core]
+}
+
 # -----------------------------------------------------------------------------
 # Port drivers and loads
 # -----------------------------------------------------------------------------
@@ -60,7 +79,12 @@ set_timing_derate -late  -cell_delay 1.10 [get_lib_cells */fakeram_256x128]
 set etc_top_driven [get_ports {clk_core pclk rst_core_n presetn
   s_axis_tdata[*] s_axis_tvalid s_axis_tlast s_axis_tuser[*]
   m_blk_ready apb_paddr[*] apb_psel apb_penable apb_pwrite apb_pwdata[*] scan_in[*]}]
-set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $etc_top_driven
+
+# The abstract views are written with ETC_ABSTRACT set, since
+# write_timing_model would count this driver into every arc of the view.
+if {![info exists ::env(ETC_ABSTRACT)]} {
+  set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y $etc_top_driven
+}
 set_load 5 [all_outputs]
 
 # -----------------------------------------------------------------------------

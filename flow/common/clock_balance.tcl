@@ -168,3 +168,59 @@ proc clock_balance {branches low_ps} {
       $branch [llength $sinks] $removed [llength $exclusive] [expr {$slow - $all_slow}] [expr {$fast - $all_fast}]]
   }
 }
+
+# ----------------------------------------------------------------------------
+# Early gated branches lifted by delay buffers ahead of their gate
+# ----------------------------------------------------------------------------
+# Usage, after the tree is built:
+#   clock_branch_lift clk_core -15 BUFx8_ASAP7_75t_R 31
+#
+# The tree builder leaves some gated branches well before the mean: in top
+# run 21 the output queue's out_clk branch came 64 ps before the mean of the
+# clk_core registers at SS, and its m_blk_ready paths, budgeted from the
+# mean, missed setup by 38 ps after global route. A branch of a gate whose
+# registers' mean comes earlier than the clock's mean plus low_ps at the slow
+# corner gets a chain of buffers at its gate's clock pin, one for each
+# stage_ps (the cell's delay at the slow corner) that it lies before the mean.
+proc clock_branch_lift {clock low_ps cell stage_ps} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set_propagated_clock [all_clocks]
+  estimate_parasitics -placement
+  set registers {}
+  set members {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDFH|DFF)} [[$inst getMaster] getName]]} continue
+    set clocks [get_property [clock_balance_timing_pin $inst CLK] clocks]
+    if {[llength $clocks] != 1 || [get_property $clocks name] ne $clock} continue
+    lappend registers $inst
+    dict lappend members [clock_balance_branch $inst] $inst
+  }
+  if {![llength $registers]} {
+    utl::error FLW 765 "clock_branch_lift: no register on $clock"
+  }
+  lassign [clock_balance_mean $registers] all_slow all_fast
+
+  set lifted 0
+  dict for {branch sinks} $members {
+    set gate [$block findInst $branch]
+    if {$gate eq "NULL" || ![string match ICG* [[$gate getMaster] getName]]} continue
+    lassign [clock_balance_mean $sinks] slow fast
+    set offset [expr {$slow - $all_slow}]
+    if {$offset >= $low_ps} continue
+    set count [expr {int(round(-$offset / $stage_ps))}]
+    if {$count < 1} continue
+    lassign [$gate getLocation] x y
+    set location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]]
+    for {set index 0} {$index < $count} {incr index} {
+      insert_buffer -load_pins [clock_balance_timing_pin $gate CLK] -buffer_cell $cell \
+        -location $location -buffer_name clock_lift -net_name clock_lift_net
+    }
+    incr lifted
+    utl::info FLW 766 [format "clock_branch_lift: %s, %d registers at %+.1f ps from the mean at the slow corner, %d buffers" \
+      $branch [llength $sinks] $offset $count]
+  }
+  estimate_parasitics -placement
+  utl::info FLW 767 "clock_branch_lift: $lifted branches of $clock lifted"
+  return $lifted
+}

@@ -138,13 +138,24 @@ export HOLD_SLACK_MARGIN      = 10
 # ps. Chain lengths are corrected by measured arrival in up to
 # TOP_CLOCK_ROUNDS rounds.
 export TOP_BANK_LEAD          = 25
-export TOP_CLOCK_REACH        = 80
+export TOP_CLOCK_REACH        = 160
 export TOP_TILE_CLOCK_ADJUST  = 0
 export TOP_CLOCK_ROUNDS       = 4
 
 # The register tree's delay line after the trunk's split is sized so that
 # the latest tile pin, with no tap buffer, leads its target by this much.
 export TOP_TILE_CLOCK_SLACK   = 10
+
+# A clock leaf net with a sink beyond this distance from its driver, in um,
+# has its driver moved to the middle of its sinks (flow/common/clock_leaf.tcl).
+export TOP_CLOCK_LEAF_REACH   = 30
+
+# A gated branch whose registers come earlier than the clk_core mean plus
+# this, in ps at the slow corner, gets delay buffers ahead of its gate
+# (clock_branch_lift in flow/common/clock_balance.tcl). Run 21 lifted every
+# branch below -15 ps: the mean, which the port budgets count from, moved
+# later and the west inputs lost setup. Only the outliers move now.
+export TOP_CLOCK_LIFT_LOW     = -40
 
 # -----------------------------------------------------------------------------
 # Global route, detailed route and final report

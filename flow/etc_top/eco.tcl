@@ -43,16 +43,59 @@ foreach inst [$eco_block getInsts] {
 }
 
 log_cmd global_route -start_incremental
+
+# Clock leaf nets that reach sinks beyond ECO_LEAF_REACH um get a buffer
+# for each far group (flow/common/clock_leaf.tcl).
+source $::env(FLOW_COMMON)/clock_leaf.tcl
+clock_leaf_split $::env(ECO_LEAF_REACH) BUFx4_ASAP7_75t_R
+estimate_parasitics -placement
+foreach {corner file} {slow SS fast FF} {
+  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
+}
+
 log_cmd repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
-# Old cells stay where they are
+# repair_timing leaves a few hold endpoints (RSZ-0064): run 19's ECO left
+# u_outq.count_q[2] from m_blk_ready at -3.4 ps. Each gets a delay cell at
+# its own pin, the smallest that brings hold to 0 ps with setup still met.
+set eco_leftover 0
+foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
+  set pin [get_property $path_end endpoint]
+  set name [get_full_name $pin]
+  set buffer [insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
+    -buffer_name eco_hold -net_name eco_hold_net]
+  foreach cell {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
+    replace_cell $buffer $cell
+    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < 0} break
+  }
+  if {[get_property $pin slack_max] < 0} {
+    remove_buffers $buffer
+    utl::warn FLW 792 "eco: $name keeps its hold miss, a delay cell breaks its setup"
+    continue
+  }
+  incr eco_leftover
+  utl::info FLW 793 [format "eco: %s gets %s, hold %.1f ps" $name [get_property $buffer ref_name] \
+    [get_property $pin slack_min]]
+}
+utl::info FLW 794 "eco: $eco_leftover delay cells at hold endpoints left by repair_timing"
+
+# Old cells stay where they are. New cells keep one site free on each
+# side: run 19's ECO put a delay cell against u_outq.g_entry[1].word[79],
+# whose SE pin then had no access point (DRT-1231), twice.
 set eco_locked {}
+set eco_added {}
 foreach inst [$eco_block getInsts] {
-  if {[dict exists $eco_before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+  if {![dict exists $eco_before [$inst getName]]} {
+    lappend eco_added $inst
+  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
     $inst setPlacementStatus LOCKED
     lappend eco_locked $inst
   }
+}
+if {[llength $eco_added]} {
+  set_placement_padding -left 1 -right 1 \
+    -instances [lmap inst $eco_added { sta::find_instance [$inst getName] }]
 }
 log_cmd detailed_placement
 foreach inst $eco_locked {

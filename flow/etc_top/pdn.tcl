@@ -29,7 +29,8 @@ set pdn_core [[ord::get_db_block] getCoreArea]
 set pdn_x0   [ord::dbu_to_microns [$pdn_core xMin]]
 set pdn_y0   [ord::dbu_to_microns [$pdn_core yMin]]
 
-define_pdn_grid -name block -voltage_domains CORE
+# The M9 straps are the block's supply pins, where the bumps land.
+define_pdn_grid -name block -voltage_domains CORE -pins M9
 
 add_pdn_stripe -grid block -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid block -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins

@@ -30,9 +30,17 @@
 # at the interface meet within 10 ps either way at the fast corner.
 
 source $::env(FLOW_COMMON)/repair.tcl
+source $::env(FLOW_COMMON)/clock_leaf.tcl
 
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
+
+# Leaf drivers move to their far sinks, and the earliest gated branches get
+# a delay ahead of their gate, before anything is tuned.
+source $::env(FLOW_COMMON)/clock_balance.tcl
+clock_leaf_move $::env(TOP_CLOCK_LEAF_REACH)
+clock_branch_lift clk_core $::env(TOP_CLOCK_LIFT_LOW) BUFx8_ASAP7_75t_R 31
+detailed_placement
 estimate_parasitics -placement
 sta::worst_slack_cmd max
 
@@ -156,7 +164,10 @@ global clock_block clock_dbu clock_tap_master clock_chains clock_root clock_spli
 global clock_delay_master clock_delay_count clock_delay_load
 set clock_block      [ord::get_db_block]
 set clock_dbu        [$clock_block getDbUnitsPerMicron]
-set clock_tap_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+# Taps use the delay line's cell, so that both sides of the split scale
+# alike between corners: run 19's BUFx4 taps, tuned at FF, left tile pins up
+# to 100 ps late at SS against the BUFx8 delay line.
+set clock_tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set clock_chains     {}
 
 proc clock_place {inst x y} {
@@ -234,7 +245,7 @@ proc clock_tune {entries steps rounds} {
       set pin    [clock_arrival_ps [clock_chain_pin $chain] $corner]
       set step   [dict get $steps $corner]
       set add    [expr {round(($target - $pin) / $step)}]
-      set new    [expr {max(0, min(12, $taps + $add))}]
+      set new    [expr {max(0, min(16, $taps + $add))}]
       if {$new != $taps} {
         clock_chain_remove $chain
         lset ::clock_chains $index [clock_chain_build $stem $source $iterm $x $y $new]
@@ -262,11 +273,18 @@ foreach inst [$clock_block getInsts] {
 }
 utl::info FLW 773 "post_cts: [llength $clock_nodes] ungated tree buffers"
 
-# At the slow corner a tap buffer adds about 44 ps, and the macro's pin and
+# At the slow corner a tap buffer adds about 32 ps, and the macro's pin and
 # wire about 10 ps more, as measured on this tree. These set the first
 # chain; the rounds correct it.
-set clock_stage 44.0
+set clock_stage 32.0
 set clock_load  10.0
+
+# A long wire to the bank's pin adds about 0.5 ps a um at the slow corner:
+# run 21's first tree hung u_bank0 129 um from its node, 75 ps after it.
+# A node that the estimate puts late is taken only where no other is in
+# reach: the rounds below can add taps but not take a late node back, and a
+# late bank clock costs hold buffers on every write input.
+set clock_wire  0.5
 set clock_entries {}
 set clock_macros_kept {}
 foreach entry $::clock_macros {
@@ -299,9 +317,10 @@ foreach entry $::clock_macros {
     lassign $node output arrival x y
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance > $::env(TOP_CLOCK_REACH)} continue
-    set taps [expr {max(0, min(8, round(($target - $arrival - $clock_load) / $clock_stage)))}]
-    set cost [expr {abs($arrival + $clock_load + $taps * $clock_stage - $target) \
-                    + 0.5 * $distance + 2 * $taps}]
+    set wire  [expr {$clock_load + $clock_wire * $distance}]
+    set taps  [expr {max(0, min(8, round(($target - $arrival - $wire) / $clock_stage)))}]
+    set error [expr {$arrival + $wire + $taps * $clock_stage - $target}]
+    set cost  [expr {($error > 0 ? 1000.0 + $error : -$error) + 0.2 * $distance + 2 * $taps}]
     if {$cost < $best_cost} {
       set best [list $output $taps]
       set best_cost $cost
@@ -417,14 +436,34 @@ proc clock_delay_set {count x y} {
   }
   set ::clock_delay_count $count
 }
-# Trunk buffers west and east of the split, one a column, each driven by
-# its neighbour towards the split
+# The trunk's root stands on the axis at the die's centre, fed from the split
+# through one BUFx12, so that the columns are one or two trunk buffers from
+# it. In run 19 the stem's buffer nearest the centre stood at the west edge,
+# and column 3's trunk buffer came 208 ps after the port at FF against
+# column 1's 95 ps: every tile but column 3's then needed up to 12 taps.
+set clock_root_master [[ord::get_db] findMaster BUFx16f_ASAP7_75t_R]
+set clock_feed [odb::dbInst_create $clock_block $clock_trunk_master clock_trunk_feed]
+clock_place $clock_feed $split_x $split_y
+[$clock_feed findITerm A] connect $clock_split_net
+set clock_feed_net [odb::dbNet_create $clock_block clock_trunk_feed_net]
+$clock_feed_net setSigType CLOCK
+[$clock_feed findITerm Y] connect $clock_feed_net
+set root_x [clock_trunk_x $clock_die_x $clock_axis_y]
+set clock_trunk_root [odb::dbInst_create $clock_block $clock_root_master clock_trunk_root]
+clock_place $clock_trunk_root $root_x $clock_axis_y
+[$clock_trunk_root findITerm A] connect $clock_feed_net
+set clock_root_net [odb::dbNet_create $clock_block clock_trunk_root_net]
+$clock_root_net setSigType CLOCK
+[$clock_trunk_root findITerm Y] connect $clock_root_net
+
+# Trunk buffers west and east of the root, one a column, each driven by
+# its neighbour towards the root
 set clock_trunk {}
-set west [lsort -real -decreasing [lmap x [dict keys $clock_columns] { if {$x < $split_x} { set x } else continue }]]
-set east [lsort -real -increasing [lmap x [dict keys $clock_columns] { if {$x >= $split_x} { set x } else continue }]]
+set west [lsort -real -decreasing [lmap x [dict keys $clock_columns] { if {$x < $root_x} { set x } else continue }]]
+set east [lsort -real -increasing [lmap x [dict keys $clock_columns] { if {$x >= $root_x} { set x } else continue }]]
 set index 0
 foreach side [list $west $east] {
-  set net $clock_split_net
+  set net $clock_root_net
   foreach column $side {
     set buffer [odb::dbInst_create $clock_block $clock_trunk_master clock_trunk_$index]
     clock_place $buffer [clock_trunk_x $column $clock_axis_y] $clock_axis_y
@@ -500,7 +539,7 @@ for {set round 0} {$round < 2} {incr round} {
   clock_refresh
 }
 
-clock_tune $clock_entries {slow 44.0 fast 20.0} $::env(TOP_CLOCK_ROUNDS)
+clock_tune $clock_entries {slow 32.0 fast 16.0} $::env(TOP_CLOCK_ROUNDS)
 
 # -----------------------------------------------------------------------------
 # Last buffer of each tile chain: the size nearest the target

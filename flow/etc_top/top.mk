@@ -12,8 +12,8 @@
 TOP_WORK    := $(call flow_work,etc_top)
 TOP_RESULTS := $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)
 
-# Four threads for every run of the block, so that runs repeat exactly
-flow-etc_top-% top-%: FLOW_THREADS = 4
+# Eight threads for every run of the block, so that runs repeat exactly
+flow-etc_top-% top-%: FLOW_THREADS = 8
 
 # -----------------------------------------------------------------------------
 # Stages
@@ -51,6 +51,7 @@ ECO_VARIANT     ?= eco
 ECO_PARASITICS  ?= $(FLOW_ROOT)/build/signoff/etc_top/parasitics
 ECO_HOLD_MARGIN ?= 5
 ECO_NEAR_UM     ?= 1
+ECO_LEAF_REACH  ?= 50
 ECO_FROM        := $(TOP_WORK)/results/asap7/etc_top/$(ECO_SOURCE)
 ECO_TO          := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VARIANT)
 
@@ -62,5 +63,5 @@ top-eco:
 
 top-eco-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco.tcl,eco) \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH)
 	$(call flow_orfs,etc_top) do-6_final.sdc do-6_report do-gds
