@@ -166,19 +166,23 @@ log_cmd global_route -end_incremental
 # -----------------------------------------------------------------------------
 # Detailed route, fill and supply
 # -----------------------------------------------------------------------------
-# Should the router still stop on a pin without an access point, the reach
-# doubles and the router starts again, twice at most.
-set eco_reach $::env(ECO_NEAR_UM)
-for {set eco_attempt 0} {1} {incr eco_attempt} {
-  if {![catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} break
-  if {$eco_attempt >= 2} {
-    error "eco: detailed route stopped: $eco_message"
+# Should the router still stop on a pin without an access point, every
+# signal wire is destroyed and both routers start again.
+# Run 19's ECO stopped so at u_outq.g_entry[1].word[79]/SE three times, with
+# the neighbours' wires cleared up to 4 um along the row and with one site
+# of padding around each new cell.
+if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} {
+  set eco_nets 0
+  foreach net [$eco_block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
+    odb::dbWire_destroy [$net getWire]
+    incr eco_nets
   }
-  set eco_reach [expr {2 * $eco_reach}]
-  log_cmd global_route -start_incremental
-  lassign [eco_clear $eco_reach] eco_cells eco_nets
-  utl::warn FLW 791 "eco: detailed route stopped ($eco_message); $eco_nets nets within $eco_reach um lose their wires, route again"
-  log_cmd global_route -end_incremental
+  utl::warn FLW 791 "eco: detailed route stopped ($eco_message); all $eco_nets routed nets lose their wires, route again"
+  log_cmd global_route -congestion_iterations 30 -verbose
+  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} {
+    error "eco: detailed route stopped again: $eco_message"
+  }
 }
 log_cmd filler_placement $::env(FILL_CELLS)
 log_cmd global_connect
