@@ -48,7 +48,8 @@ flat-timing-dev:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --dev-top-db $(FLAT_DEV_DB) --out $(FLAT_OUT)/dev
 
 # One net of the tile renamed in a copy of its fast SPEF, then a top netlist
-# that is not there. The first case runs on the top's netlist from
+# that is not there, then the figures of the last make flat-timing with one
+# hold-side interface skew at FF raised to 99 ps, judged again. The first case runs on the top's netlist from
 # FLAT_DEV_DB, so that the self-test needs no routed top.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 flat-timing-selftest:
@@ -71,7 +72,21 @@ flat-timing-selftest:
 	fi; \
 	grep "^error: missing $(FLAT_SELFTEST)/no_such_top.v$$" $$log \
 	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
-	@echo "SELFTEST PASS flat_timing fails on an unannotated net and on a missing netlist"
+	@rm -rf $(FLAT_SELFTEST)/skew && mkdir -p $(FLAT_SELFTEST)/skew
+	@for session in slow_func slow_shift typ_func typ_shift fast_func fast_shift; do \
+	  mkdir -p $(FLAT_SELFTEST)/skew/$$session; \
+	  cp $(FLAT_OUT)/$$session/figures.txt $(FLAT_SELFTEST)/skew/$$session/ || exit 1; \
+	done
+	@sed -i '0,/^skew \(\S*\) in hold \(\S*\) \(\S*\) \(\S*\) \S*$$/s//skew \1 in hold \2 \3 \4 99.000/' \
+	  $(FLAT_SELFTEST)/skew/fast_func/figures.txt
+	@log=$(FLAT_SELFTEST)/skew.log; \
+	if $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT_TOP_NETLIST) \
+	     --top-parasitics $(FLAT_TOP_PARASITICS) --out $(FLAT_SELFTEST)/skew --judge-only >$$log 2>&1; then \
+	  echo "SELFTEST FAIL flat_timing passed an interface skew of 99 ps at FF"; exit 1; \
+	fi; \
+	grep "fast func: .* in hold interface skew .* to 99.0 ps, budget" $$log \
+	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
+	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist and on a skew over budget"
 
 # -----------------------------------------------------------------------------
 # Clock reports

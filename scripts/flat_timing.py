@@ -24,7 +24,38 @@ CORNERS = {
     "fast": ("BC", "FF"),
 }
 MODES = ("func", "shift")
-SKEW_CORNER = "fast"
+
+# -----------------------------------------------------------------------------
+# Interface skew budget
+# -----------------------------------------------------------------------------
+# Skew is the clock arrival at the tile's register less that at the top's,
+# each with its check's derates (flat_timing.tcl). The bounds, in ps for each
+# direction, side and corner, are the ones the tile's port budgets carry
+# (constraints/etc_tile.sdc and the specification, section Clocking); None
+# is no bound.
+#   in, hold, highest    the tile takes an input no earlier than 20 ps after
+#                        its reference, the mean of its registers, and its
+#                        pin registers may sit 5 ps before that mean. The
+#                        top's register changes the input after its early
+#                        clock to QN into 1 fF: 68.4, 45.1 and 31.6 ps at SS,
+#                        TT and FF. Highest: clock to QN less 25 ps.
+#   in, setup, lowest    the input budget of 300 ps holds 81 ps beyond the
+#                        219 ps of the top's column path at SS.
+#   out, setup, highest  the output budget of 300 ps holds 118 ps beyond the
+#                        182 ps of the top's capture path at SS.
+#   out, hold            none: the top times its own capture of the tile's
+#                        outputs and holds it with its own hold cells.
+SKEW_BUDGET = {
+    ("in", "hold"):   {"slow": (None, 43.4), "typ": (None, 20.1), "fast": (None, 6.6)},
+    ("in", "setup"):  {"slow": (-81.0, None), "typ": (-81.0, None), "fast": (-81.0, None)},
+    ("out", "setup"): {"slow": (None, 118.0), "typ": (None, 118.0), "fast": (None, 118.0)},
+    ("out", "hold"):  {"slow": (None, None), "typ": (None, None), "fast": (None, None)},
+}
+
+
+def bound_text(lowest, highest):
+    return f"{'-' if lowest is None else f'{lowest:g}'} to {'-' if highest is None else f'{highest:g}'}"
+
 
 SCRIPT = Path(__file__).resolve().parent / "flat_timing.tcl"
 
@@ -127,7 +158,7 @@ def run_session(corner, mode, args, liberty):
     return corner, mode, figures
 
 
-def judge(corner, mode, figures, skew_limit):
+def judge(corner, mode, figures):
     """Items that keep one session from passing."""
     name = f"{corner} {mode}"
     if "error" in figures:
@@ -140,15 +171,19 @@ def judge(corner, mode, figures, skew_limit):
         items.append(f"{name}: setup {ps(setup)} ps, {setup_failing} endpoints failing")
     if float(hold) < 0:
         items.append(f"{name}: hold {ps(hold)} ps, {hold_failing} endpoints failing")
-    if corner == SKEW_CORNER:
-        for tile, direction, pairs, *skew in figures["skew"]:
-            if int(pairs) == 0:
-                items.append(f"{name}: {tile} {direction} has no register pair to measure skew on")
-                continue
-            low, _, high = (float(value) for value in skew)
-            if low < -skew_limit or high > skew_limit:
-                items.append(f"{name}: {tile} {direction} interface skew {low:.1f} to {high:.1f} ps, "
-                             f"limit {skew_limit:g} ps either way")
+    for tile, direction, side, pairs, *skew in figures["skew"]:
+        if (direction, side) not in SKEW_BUDGET:
+            items.append(f"{name}: {tile} has skew of an unknown kind {direction} {side}")
+            continue
+        if int(pairs) == 0:
+            if side == "hold" or direction == "in":
+                items.append(f"{name}: {tile} {direction} has no {side} register pair to measure skew on")
+            continue
+        lowest, highest = SKEW_BUDGET[direction, side][corner]
+        low, _, high = (float(value) for value in skew)
+        if (lowest is not None and low < lowest) or (highest is not None and high > highest):
+            items.append(f"{name}: {tile} {direction} {side} interface skew {low:.1f} to {high:.1f} ps, "
+                         f"budget {bound_text(lowest, highest)} ps")
     return items
 
 
@@ -168,7 +203,8 @@ def main():
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--unannotated-limit", type=int, default=0)
-    parser.add_argument("--skew-limit", type=float, default=10.0)
+    parser.add_argument("--judge-only", action="store_true",
+                        help="judge the figures already in --out, run no session")
     args = parser.parse_args()
 
     if args.dev_top_db is None and (args.top_netlist is None or args.top_parasitics is None):
@@ -205,12 +241,19 @@ def main():
     # Sessions
     sessions = [(corner, mode) for corner in args.corners for mode in args.modes]
     results = {}
-    with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
-        futures = [pool.submit(run_session, corner, mode, args, liberty) for corner, mode in sessions]
-        for future in concurrent.futures.as_completed(futures):
-            corner, mode, figures = future.result()
+    if args.judge_only:
+        for corner, mode in sessions:
+            figures = read_figures(args.out / f"{corner}_{mode}" / "figures.txt")
+            figures["seconds"] = 0.0
+            figures["returncode"] = 0
             results[corner, mode] = figures
-            print(f"{corner} {mode}: {'done' if 'done' in figures else 'stopped'} in {figures['seconds']:.0f} s")
+    else:
+        with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
+            futures = [pool.submit(run_session, corner, mode, args, liberty) for corner, mode in sessions]
+            for future in concurrent.futures.as_completed(futures):
+                corner, mode, figures = future.result()
+                results[corner, mode] = figures
+                print(f"{corner} {mode}: {'done' if 'done' in figures else 'stopped'} in {figures['seconds']:.0f} s")
 
     # Verdict
     items = []
@@ -221,7 +264,7 @@ def main():
             if (corner, mode) not in results:
                 items.append(f"{corner} {mode}: not run")
     for (corner, mode) in sessions:
-        items += judge(corner, mode, results[corner, mode], args.skew_limit)
+        items += judge(corner, mode, results[corner, mode])
 
     # Summary
     lines = [
@@ -234,8 +277,8 @@ def main():
         figures = results[corner, mode]
         setup, hold, setup_failing, hold_failing = figures.get("all", ["-"] * 4)
         interface_setup, interface_hold = figures.get("interface", ["-"] * 4)[:2]
-        lows = [number(row[3]) for row in figures["skew"] if number(row[3]) is not None]
-        highs = [number(row[5]) for row in figures["skew"] if number(row[5]) is not None]
+        lows = [number(row[4]) for row in figures["skew"] if number(row[4]) is not None]
+        highs = [number(row[6]) for row in figures["skew"] if number(row[6]) is not None]
         skew_low = f"{min(lows):.1f}" if lows else "-"
         skew_high = f"{max(highs):.1f}" if highs else "-"
         unannotated = figures.get("unannotated", ["-"])[0]
@@ -243,15 +286,18 @@ def main():
                      f"{ps(interface_setup):>10}{ps(interface_hold):>9}{skew_low:>10}{skew_high:>10}"
                      f"{unannotated:>9}{figures['seconds']:>9.0f}")
 
-    for mode in args.modes:
-        figures = results.get((SKEW_CORNER, mode))
-        if not figures or not figures["skew"]:
+    for corner, mode in sessions:
+        figures = results.get((corner, mode))
+        if mode != "func" or not figures or not figures["skew"]:
             continue
-        lines += ["", f"Interface skew at the {SKEW_CORNER} corner, mode {mode}: tile register less top register, ps",
-                  f"{'tile':<9}{'dir':<5}{'pairs':>6}{'min':>9}{'mean':>9}{'max':>9}"]
-        for tile, direction, pairs, *skew in figures["skew"]:
+        lines += ["", f"Interface skew at the {corner} corner, mode {mode}: tile register less top register,",
+                  "with each check's derates, ps",
+                  f"{'tile':<9}{'dir':<5}{'side':<7}{'pairs':>6}{'min':>9}{'mean':>9}{'max':>9}{'budget':>16}"]
+        for tile, direction, side, pairs, *skew in figures["skew"]:
             low, mean, high = skew or ["-"] * 3
-            lines.append(f"{tile:<9}{direction:<5}{pairs:>6}{ps(low):>9}{ps(mean):>9}{ps(high):>9}")
+            lowest, highest = SKEW_BUDGET.get((direction, side), {}).get(corner, (None, None))
+            lines.append(f"{tile:<9}{direction:<5}{side:<7}{pairs:>6}{ps(low):>9}{ps(mean):>9}{ps(high):>9}"
+                         f"{bound_text(lowest, highest):>16}")
 
     verdict = "FLAT TIMING FAIL" if items else "FLAT TIMING PASS"
     lines += ["", verdict] + [f"  {item}" for item in items]

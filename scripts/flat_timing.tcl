@@ -232,6 +232,17 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
+# Skew of a pair as its check sees it, with the derates: a hold check takes
+# the capture clock late and the launch clock early, a setup check the
+# reverse. The tile's register captures in direction in and launches out.
+proc pair_skew {direction check top_clock tile_clock} {
+  set capture_late [expr {$check eq "hold"}]
+  set tile_late [expr {$direction eq "in" ? $capture_late : !$capture_late}]
+  set tile_time [get_property $tile_clock [expr {$tile_late ? "arrival_max_rise" : "arrival_min_rise"}]]
+  set top_time  [get_property $top_clock [expr {$tile_late ? "arrival_min_rise" : "arrival_max_rise"}]]
+  return [expr {$tile_time - $top_time}]
+}
+
 proc register_clock_pin {pin} {
   if {[$pin is_top_level_port]} {
     return ""
@@ -287,22 +298,24 @@ foreach tile $tiles {
         set top_time  [arrival $top_clock]
         set tile_time [arrival $tile_clock]
         set key "[get_full_name $top_clock] [get_full_name $tile_clock]"
-        dict set pairs $key [expr {$tile_time - $top_time}]
+        dict set pairs $check $key [pair_skew $direction $check $top_clock $tile_clock]
         dict set pair_times $tile $direction $key [list $top_time $tile_time]
       }
       dict set interface $tile $direction $check worst $worst
       dict set interface $tile $direction $check failing $failing
       dict set interface $tile $direction $check paths [llength $found]
     }
-    set skews [dict values $pairs]
-    dict set interface $tile $direction pairs [llength $skews]
-    if {[llength $skews]} {
-      dict set interface $tile $direction skew [list \
-        [tcl::mathfunc::min {*}$skews] \
-        [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] \
-        [tcl::mathfunc::max {*}$skews]]
-    } else {
-      dict set interface $tile $direction skew {}
+    foreach check {setup hold} {
+      set skews [expr {[dict exists $pairs $check] ? [dict values [dict get $pairs $check]] : {}}]
+      dict set interface $tile $direction pairs_$check [llength $skews]
+      if {[llength $skews]} {
+        dict set interface $tile $direction skew_$check [list \
+          [tcl::mathfunc::min {*}$skews] \
+          [expr {[tcl::mathop::+ {*}$skews] / [llength $skews]}] \
+          [tcl::mathfunc::max {*}$skews]]
+      } else {
+        dict set interface $tile $direction skew_$check {}
+      }
     }
   }
 }
@@ -343,19 +356,28 @@ say ""
 say "Interface by tile copy, ps"
 say "  Direction in is top register to tile register, out the reverse. Skew is"
 say "  the clock arrival at the tile's register less that at the top's, over"
-say "  the register pairs of the worst setup and hold path to each endpoint."
-say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %8s" \
-  tile dir paths setup fail hold fail pairs "skew min" mean max]
+say "  the register pairs of the worst setup and hold path to each endpoint,"
+say "  each with its check's derates: the capture clock late for hold and"
+say "  early for setup, the launch clock the reverse."
+say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %6s %8s %8s" \
+  tile dir paths setup fail hold fail pairs "s skew" "s skew" pairs "h skew" "h skew"]
+say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %6s %8s %8s" \
+  "" "" "" "" "" "" "" setup min max hold min max]
 dict for {tile directions} $interface {
   foreach direction {in out} {
     set row [dict get $directions $direction]
-    lassign [dict get $row skew] skew_min skew_mean skew_max
-    say [format "  %-8s %-4s %6d %9s %5d %9s %5d %6d %8s %8s %8s" \
+    lassign [dict get $row skew_setup] setup_min setup_mean setup_max
+    lassign [dict get $row skew_hold] hold_min hold_mean hold_max
+    say [format "  %-8s %-4s %6d %9s %5d %9s %5d %6d %8s %8s %6d %8s %8s" \
       $tile $direction [dict get $row hold paths] \
       [cell [dict get $row setup worst]] [dict get $row setup failing] \
       [cell [dict get $row hold worst]] [dict get $row hold failing] \
-      [dict get $row pairs] [cell $skew_min] [cell $skew_mean] [cell $skew_max]]
-    figure skew $tile $direction [dict get $row pairs] [exact $skew_min] [exact $skew_mean] [exact $skew_max]
+      [dict get $row pairs_setup] [cell $setup_min] [cell $setup_max] \
+      [dict get $row pairs_hold] [cell $hold_min] [cell $hold_max]]
+    figure skew $tile $direction setup [dict get $row pairs_setup] \
+      [exact $setup_min] [exact $setup_mean] [exact $setup_max]
+    figure skew $tile $direction hold [dict get $row pairs_hold] \
+      [exact $hold_min] [exact $hold_mean] [exact $hold_max]
   }
 }
 
