@@ -1200,3 +1200,135 @@ The top's figures are estimates. The tiles enter as their abstract, each
 drawing its own run's 4.941 mW at its supply pins. Each bank draws the
 3.04 mW of its typical-only view plus the 2.5 mW that the analysis assumes
 for an SRAM. The top's total is the workload's 64.33 mW at TT.
+
+11 Clocking
+================================================================================
+
+Both levels take ``clk_core`` at one port and build their own trees. The tile
+is hardened with its tree, so the top drives each tile's clock pin early by
+the tile's own insertion delay. ``pclk`` clocks only the APB registers of the
+top and has a tree of its own. Insertion and skew figures below are measured
+by ``make clock-report`` on the named run, at each corner, with arrivals
+midway between the early and the late derate.
+
+11.1 Tile tree
+--------------------------------------------------------------------------------
+
+The tile's tree is built by the flow's tree builder on BUFx4, BUFx8 and
+BUFx12 RVT cells, with clock wires estimated on M5 (``flow/etc_tile``). It
+has two gating levels below the root: the root gate, then the per-stage
+gates (section 6). The pin-register gate hangs directly on the root, so the
+tree builder pads its branch and the ungated registers with delay buffers to
+meet the two gating levels of the rest. ``clock_balance`` in
+``flow/common/clock_balance.tcl`` then removes those delay buffers while a
+branch stays no earlier than 5 ps before the mean.
+
+The table below gives the tile's insertion delay to its registers in tile
+run 5.
+
+====== ========= ======== ======== ======== ==============================
+Corner Registers Min (ps) Mean (ps) Max (ps) Run
+====== ========= ======== ======== ======== ==============================
+SS     2,973     376.9    409.5    436.2    Tile run 5, ``make clock-report``
+FF     2,973     194      211.1    225      Tile run 5, ``make clock-report``
+====== ========= ======== ======== ======== ==============================
+
+The fast view's ``max_clock_tree_path`` (218.6 ps) is the insertion that the
+top allows for at each tile pin.
+
+11.2 Top tree
+--------------------------------------------------------------------------------
+
+The top's tree has three parts, built in ``flow/etc_top/pre_cts.tcl`` and
+``flow/etc_top/post_cts.tcl``:
+
+- The register tree. The banks' and the tiles' clock pins leave the clock
+  net before the tree is built, so that the tree builder balances the
+  registers alone. After it, each leaf net with a sink more than 30 um from
+  its driver has the driver moved to the middle of its sinks
+  (``flow/common/clock_leaf.tcl``), and each gated branch more than 40 ps
+  before the mean at SS gets BUFx8 delay cells ahead of its gate
+  (``flow/common/clock_balance.tcl``).
+- The trunk. It leaves the register tree's stem at the stem buffer nearest
+  the die's centre. One BUFx12 drives a BUFx16f root on the spine's axis at
+  the die's centre, and one BUFx12 a column runs west and east from it. The
+  register tree goes on from the split through a delay line of BUFx8 cells.
+- The taps. Each tile's clock pin has a chain of BUFx8 cells, the same cell
+  as the delay line, so that both sides of the split scale alike between
+  corners. Its last cell takes the size whose arrival lies nearest the
+  target.
+
+The delay line is as long as the latest tile pin needs with no tap cell, and
+each tap chain then fills the rest. Chains are tuned by measured arrival with
+placement parasitics, in up to four rounds.
+
+11.3 Tile clock pins
+--------------------------------------------------------------------------------
+
+A tile's interface registers face two groups of top registers: the column
+stage of the feeder that drives its inputs, and the output queue's path
+registers that take its outputs. The tap chain sets the tile's clock pin at
+the fast corner midway between the mean arrivals of the two groups, less the
+tile's insertion to its last registers (218.6 ps), so that hold has the same
+room in both directions. A target 20 ps ahead of the feeding column stage
+alone (top run 23) lengthened the delay line by one cell, moved the mean
+register arrival, from which the port budgets count, 31 ps later at SS, and
+left the west inputs 94 ps short of setup after global route.
+
+11.4 Banks
+--------------------------------------------------------------------------------
+
+Each bank's clock pin hangs on the register tree through a chain of BUFx8
+cells. Its target at the slow corner is the mean arrival of the flops that
+drive the bank's inputs, less 25 ps (``TOP_BANK_LEAD``), because the banks'
+inputs need about 50 ps of hold. The chain starts at the ungated tree buffer
+within 160 um whose estimated arrival, with 0.5 ps a um of wire, lies nearest
+the target without passing it. The banks' view is typical only, so bank
+arrivals and bank paths are estimates.
+
+11.5 Interface budget
+--------------------------------------------------------------------------------
+
+Skew at the interface is the clock arrival at a tile register less that at
+the top register of the same path, each taken with the derates of the path's
+check: for hold the capture clock late and the launch clock early, for setup
+the reverse. ``make flat-timing`` measures it over the register pairs of the
+worst setup and hold path to each interface endpoint, at every corner. The
+tile's port budgets (``constraints/etc_tile.sdc``) carry the bounds below.
+
+========= ====== ====== ========== ==========================================
+Direction Side   Corner Bound      Derivation
+========= ====== ====== ========== ==========================================
+In        Hold   SS     <= +43.4   The tile takes an input no earlier than
+                                   20 ps after its reference, the mean of
+                                   its registers, and its pin registers may
+                                   sit 5 ps before that mean. The top
+                                   register changes the input after its
+                                   early clock to QN into 1 fF, 68.4 ps.
+In        Hold   TT     <= +20.1   Clock to QN 45.1 ps
+In        Hold   FF     <= +6.6    Clock to QN 31.6 ps
+In        Setup  every  >= -81     The 300 ps input budget holds 81 ps
+                                   beyond the top's 219 ps column path.
+Out       Setup  every  <= +118    The 300 ps output budget holds 118 ps
+                                   beyond the top's 182 ps capture path.
+Out       Hold   every  none       The top times its own capture and holds
+                                   it with its own hold cells.
+========= ====== ====== ========== ==========================================
+
+The bounds include no on-chip variation, and the skews carry all of it, so
+the window for the inputs is narrow: a pair whose clocks part at the trunk's
+split carries 5% of each branch below the split, about 33 ps at FF and 90 ps
+at SS. The tile's input hold budget (-min 20 ps) is the binding term. It
+was set for the 10 ps of the first plan, and the tile must take more of the
+input hold itself before the inputs fit at every corner.
+
+The tile's Liberty views hold its setup and hold arcs without derates, so
+the 5% on the tile's own clock to its pin registers and on its input paths
+is missing where a top path ends at a tile pin. ``constraints/etc_top.sdc``
+adds it as hold uncertainty at ``u_tile*/clk_core``: 32, 23 and 16 ps above
+the 8 ps of the requirements at SS, TT and FF. These are the gaps between
+flat timing and the views at the same ``u_tile1`` feed pins in top run 19,
+rounded up. With them, the top's sign-off and flat timing read the same hold
+at those pins (-84.2 against -84.1 ps at SS on run 19). The setup arcs lack
+the same derate; flat timing of run 19 left every tile input at least
+160 ps of setup slack at SS, so no setup uncertainty is added.
