@@ -177,6 +177,113 @@ the fix and the test or run that covers it.
      - Passed: the model's exhaustive quantization test and every bit-
        exact testbench run at 43c9113
 
+Review of the changed clock plan
+================================================================================
+
+The clock plan of the specification (section 11, Clocking) replaces the
+first plan's 10 ps either way at the interface with bounds per direction,
+side and corner, and adds hold uncertainty at the tile clock pins. It had
+one further review on the requirements and the changed plan alone. The
+table lists its findings (C-1 to C-9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - C-1
+     - With tile pins 20 ps ahead of the feeding column stage at FF and
+       both sides of the split scaling by 1.94 to SS, a pair 28 ps later
+       than the column mean sits at -81.4 ps at SS, past the -81 ps bound.
+       The window left between +13.6 ps (hold, FF) and -41.8 ps (setup,
+       SS, in FF terms) is narrower than a 60 ps pair spread.
+     - High
+     - Raise the tile's input budget to about 360 ps (bound -141 ps at SS)
+       and aim the tap at the window's centre. The 20 ps lead is not used
+       (section 11.3).
+     - ``make flat-timing``
+     - Open. The tile's budgets are unchanged at this commit.
+   * - C-2
+     - Skews taken midway between the derates leave out 5% of each clock
+       branch below the split. At FF a pair at +13.6 ps midway changes the
+       input 8.1 ps after the tile's clock, not 20 ps; the true bound is
+       at most +1.7 ps.
+     - High
+     - Skews are now taken with each check's own derates
+       (``scripts/flat_timing.tcl``), so the bounds need no OCV term.
+     - ``make flat-timing``, ``make flat-timing-selftest``
+     - Fixed in the check.
+   * - C-3
+     - The tile's budgets count from the mean of its registers, while the
+       skew is measured at its pin registers, which ``clock_balance`` may
+       leave 5 ps before the mean. The tile's pin-register hold is then
+       5 ps optimistic while the skew check passes.
+     - Medium
+     - The hold-side bound takes off the 5 ps.
+     - ``make flat-timing``
+     - Fixed in the bounds.
+   * - C-4
+     - ``TOP_BANK_LEAD`` is set at SS (25 ps) and scales to about 12.9 ps at
+       FF. A write-side flop then changes a bank input 46.5 ps after the
+       bank clock, against about 58 ps of hold with uncertainty.
+     - Medium
+     - None in the plan. The flow repairs the banks' input hold with hold
+       cells, which count in the top's cells, and sign-off judges it. Bank
+       figures rest on a typical-only view and are estimates.
+     - Sign-off ``slack``, hold at FF
+     - Open until the release run signs off.
+   * - C-5
+     - A 20 ps lead at FF launches a tile output 27.5 ps before an output
+       queue register clocked at the column mean; each of 720 outputs then
+       needs at least 24 ps of hold delay at FF, with no bound or cell
+       count in the plan.
+     - Medium
+     - The lead is not used: the tap aims midway between the feeding and
+       the capturing registers (section 11.3). Output hold is the top's own
+       and its hold cells are counted in the run record.
+     - Flat timing and sign-off hold
+     - Fixed in the plan.
+   * - C-6
+     - The 80.8 ps clock to QN at SS is an early-derated figure into
+       1.4 fF, while the FF figure is into 1 fF. Read consistently, the SS
+       hold bound is +56.8 ps, not +60.8 ps.
+     - Low
+     - Bounds recomputed from the early clock to QN into 1 fF at each
+       corner: 68.4, 45.1 and 31.6 ps.
+     - ``make flat-timing``
+     - Fixed.
+   * - C-7
+     - The hold uncertainty at the tile pins rests on the ``u_tile1`` feed
+       pins alone, with 0.1 ps to spare at SS. A register in the
+       ungated group at 436.2 ps has a gap 1.6 ps larger.
+     - Low
+     - Measure the gap at every tile input group at each corner and take
+       the largest with a stated margin.
+     - Flat timing against sign-off hold at the tile pins
+     - Open.
+   * - C-8
+     - The flow holds SS and FF together and takes the SS figure (40 ps) at
+       FF, where sign-off takes 24 ps: 16 ps more hold delay at FF and about
+       31 ps more at SS on each repaired tile input.
+     - Low
+     - None. Flat timing of run 19 left every tile input at least 160 ps of
+       setup slack at SS, which absorbs it; the cells are counted.
+     - Sign-off setup at the tile pins
+     - Accepted.
+   * - C-9
+     - The tile SDC's derivation still counts 10 ps of skew in its 229 ps
+       and 192 ps totals and in the -min 20 ps.
+     - Low
+     - Rewrite it from the per-direction bounds when the tile's budgets
+       change (C-1).
+     - Tile sign-off
+     - Open.
+
 Severity High marks a case that loses, corrupts or stops output. Medium marks
 a case that misses a physical or sign-off target while the function stays
 correct. A row stays open until its test or run has passed.
