@@ -94,10 +94,13 @@ check-selftest:
 # ------------------------------------------------------------------------------
 # Every result from a clean checkout, in order: the tile to GDS, its abstract
 # (one corner a session), its sign-off; the top to GDS, the bump field
-# against the top's floorplan, the top's sign-off; then the project's own
-# measurements on the final netlists. Both sign-off runs compare their
-# figures with runs/signoff.csv; signoff-record writes them instead.
+# against the top's floorplan, signoff's parasitics of the routed top, the
+# ECO stage on them (variant eco), the top's sign-off of the ECO result;
+# then the project's own measurements on the final netlists. Both sign-off
+# runs compare their figures with runs/signoff.csv; signoff-record writes
+# them instead.
 SIGNOFF_RECORD ?=
+TOP_PARASITICS := build/signoff-only/etc_top-parasitics
 
 .PHONY: signoff signoff-tile signoff-top signoff-record measurements
 signoff: signoff-tile signoff-top measurements
@@ -110,7 +113,9 @@ signoff-tile:
 signoff-top:
 	$(MAKE) flow-etc_top-finish
 	$(MAKE) bumps-check
-	$(SIGNOFF) run signoff/etc_top.toml -j $(JOBS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/etc_top.toml --only parasitics -D variant=base --out $(TOP_PARASITICS) -j $(JOBS)
+	$(MAKE) top-eco ECO_SOURCE=base ECO_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(TOP_PARASITICS)/parasitics
+	$(SIGNOFF) run signoff/etc_top.toml -D variant=eco -j $(JOBS) $(SIGNOFF_RECORD)
 
 measurements:
 	$(MAKE) flat-timing clock-report checks

@@ -144,9 +144,10 @@ block's origin, each under a 16 um pad. The figures below hold for that
 placement against the bumps. Another placement needs the analysis again
 (``make bumps``, then the top's sign-off).
 
-The routed database has no ``VDD`` or ``VSS`` port. ``write_abstract_lef``,
-as the hand-off runs it, makes the whole grid, M1 to M9, the LEF's ``VDD``
-and ``VSS`` pins (read on top run 19's database).
+``VDD`` and ``VSS`` are ports of the block from top run 22 on, with the M9
+straps as their pins (``flow/etc_top/pdn.tcl``). Top run 19 had no supply
+port, and the floorplan check now fails a database without one
+(``supply_pins``: FAIL on run 19's placement, PASS on run 22's).
 
 The limit of 3% per rail, 21 mV at 0.70 V, is shared between the levels as
 below.

@@ -423,6 +423,12 @@ if {[dict exists $target pin_edge]} {
   }
   check_result pin_sides [expr {![llength $pin_faults]}] \
     "[dict size $pin_x] signal pins on the [dict get $target pin_edge] edge on [dict get $target pin_layers]; off: [lrange $pin_faults 0 4]"
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend supply_faults "$supply has no pin"
+    }
+  }
   check_result supply_pins [expr {![llength $supply_faults]}] \
     "supply pins on [dict get $target supply_layer]; off: [lrange $supply_faults 0 4]"
 
@@ -511,6 +517,12 @@ if {[dict exists $target pin_edge]} {
   }]
   check_result pin_sides [expr {![llength $pin_faults]}] \
     "$signal_pins signal pins: [join $edge_text {, }]; off: [lrange $pin_faults 0 4]"
+  foreach supply {VDD VSS} {
+    set bterm [$block findBTerm $supply]
+    if {$bterm eq "NULL" || ![llength [$bterm getBPins]]} {
+      lappend supply_faults "$supply has no pin"
+    }
+  }
   check_result supply_pins [expr {![llength $supply_faults]}] \
     "supply pins on [dict get $target supply_layer]; off: [lrange $supply_faults 0 4]"
 

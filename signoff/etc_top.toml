@@ -8,8 +8,9 @@ patience = 4
 
 [vars]
 test = "workload"
-# The flow variant whose results are judged: signoff run ... -D variant=NAME
-variant = "base"
+# The flow variant whose results are judged, the ECO stage's by default:
+# signoff run ... -D variant=NAME
+variant = "eco"
 
 # ------------------------------------------------------------------------------
 # Built files
