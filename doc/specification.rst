@@ -759,6 +759,25 @@ At quarter rate each tile works about 2,048 of the 8,192 cycles of a bin. Its
 root gate is closed for the rest, and its per-stage gates are closed in
 skipped slots.
 
+``make power-ratio`` (``scripts/power_ratio.py``) takes the three figures
+from ``signoff``'s power check at TT, one run each. At the top, the check's
+total less its macro power (the tiles and the banks) is the top's
+standard-cell power. Each tile copy's standard-cell power is the tile's own
+power check on the same bench run, whose activity is that of ``u_tile0`` in
+the top's testbench, and it is counted eight times. The measured figures are
+given below.
+
+=============== ============ ============== ===============================
+Run             Power        Share of full  Run
+=============== ============ ============== ===============================
+Full rate       42.18 mW     100%           Top run 19 and tile run 5
+Quarter rate    12.86 mW     30.49%         Top run 19 and tile run 5
+Idle            3.63 mW      8.60%          Top run 19 and tile run 5
+=============== ============ ============== ===============================
+
+Every tile copy is counted with ``u_tile0``'s activity, so the figures do not
+show the differences between the copies' schedules within a bin.
+
 9.2 Targets
 --------------------------------------------------------------------------------
 

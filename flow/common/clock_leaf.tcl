@@ -17,13 +17,16 @@
 #                                       sinks gets a buffer of its own
 
 # Leaf nets with a sink farther than reach from the driver, as
-# {net driver loads}, distances in database units
+# {net driver loads dummies}, distances in database units. In top run 22 the
+# stager's leaf nets each held one dummy load, an INVx3 at the driver, and so
+# failed the leaf test: their drivers stayed at x = 44 um.
 proc clock_leaf_nets {reach} {
   set nets {}
   foreach net [[ord::get_db_block] getNets] {
     if {[$net getSigType] ne "CLOCK"} continue
     set driver ""
     set loads {}
+    set dummies {}
     set leaf 1
     foreach iterm [$net getITerms] {
       if {[$iterm isOutputSignal]} {
@@ -31,7 +34,14 @@ proc clock_leaf_nets {reach} {
         continue
       }
       if {![$iterm isInputSignal]} continue
-      set master [[$iterm getInst] getMaster]
+      set inst [$iterm getInst]
+      set master [$inst getMaster]
+      # The tree builder's dummy loads (clkload*) balance the driver's load
+      # and travel with it.
+      if {[string match clkload* [$inst getName]]} {
+        lappend dummies $inst
+        continue
+      }
       if {[$master isBlock] || [string match ICG* [$master getName]]
           || [[$iterm getMTerm] getName] ne "CLK"} {
         set leaf 0
@@ -51,7 +61,7 @@ proc clock_leaf_nets {reach} {
       }
     }
     if {$far} {
-      lappend nets [list $net $driver $loads]
+      lappend nets [list $net $driver $loads $dummies]
     }
   }
   return $nets
@@ -62,7 +72,7 @@ proc clock_leaf_move {reach_um} {
   set dbu   [$block getDbUnitsPerMicron]
   set moved 0
   foreach entry [clock_leaf_nets [expr {$reach_um * $dbu}]] {
-    lassign $entry net driver loads
+    lassign $entry net driver loads dummies
     set x0 1e30
     set y0 1e30
     set x1 -1e30
@@ -74,9 +84,10 @@ proc clock_leaf_move {reach_um} {
       set x1 [expr {max($x1, $x)}]
       set y1 [expr {max($y1, $y)}]
     }
-    set inst [$driver getInst]
-    $inst setLocation [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]
-    $inst setPlacementStatus PLACED
+    foreach inst [concat [list [$driver getInst]] $dummies] {
+      $inst setLocation [expr {round(($x0 + $x1) / 2)}] [expr {round(($y0 + $y1) / 2)}]
+      $inst setPlacementStatus PLACED
+    }
     incr moved
   }
   utl::info FLW 760 "clock_leaf_move: $moved leaf drivers moved to their sinks, reach $reach_um um"
@@ -90,7 +101,7 @@ proc clock_leaf_split {reach_um cell} {
   set buffers 0
   set nets [clock_leaf_nets $reach]
   foreach entry $nets {
-    lassign $entry net driver loads
+    lassign $entry net driver loads dummies
     lassign [$driver getAvgXY] found driver_x driver_y
     set groups {}
     foreach iterm $loads {

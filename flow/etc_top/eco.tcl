@@ -36,6 +36,11 @@ report_worst_slack -min -digits 1
 set eco_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 unset_dont_use $eco_cells
 
+# Routing layers and adjustment as the flow set them at floorplan: clocks on
+# M4 and above. Run 22's ECO ended its full route with 343 violations, most
+# of them gated-clock nets against the supply rails on M1 and M2.
+log_cmd source $::env(FASTROUTE_TCL)
+
 log_cmd remove_fillers
 set eco_before {}
 foreach inst [$eco_block getInsts] {

@@ -36,12 +36,12 @@ The one test command, which CI runs:
     make ci
 
 It runs the model's tests, checks that the committed vectors equal a fresh
-generation, runs the tile harness with its deliberate faults, runs `signoff`
-on the RTL (lock, design, bench, mutants), takes the tile through global
-placement with its early sign-off, floorplan check and the check's self-test,
-writes the placed tile's abstract, and synthesizes the top for its early
-sign-off. It ends with a line `ci: N passed, N failed`, and took 17
-minutes on a fresh clone at commit 05d3e65.
+generation, runs the tile harness and the feeder harness with their
+deliberate faults and mutations, runs `signoff` on the RTL (lock, design,
+bench, mutants, coverage) in one run, takes the tile through global
+placement with its early sign-off, floorplan check and the check's
+self-test, writes the placed tile's abstract, and synthesizes the top for
+its early sign-off. It ends with a line `ci: N passed, N failed`.
 
 Every result rebuilds from a clean checkout with one command:
 
@@ -49,11 +49,12 @@ Every result rebuilds from a clean checkout with one command:
 
 It takes the tile to GDS, writes its abstract one corner a session, signs
 the tile off, takes the top to GDS, checks the bump field against the top's
-floorplan, signs the top off, and runs the project's own measurements
+floorplan, extracts the routed top with `signoff --only parasitics`, runs
+the ECO stage on those parasitics (`make top-eco`, variant `eco`), signs
+the ECO result off, and runs the project's own measurements
 (`make flat-timing clock-report checks`). Both sign-off runs compare their
 figures with `runs/signoff.csv`; `make signoff-record` writes them instead.
-`make signoff` has not yet run end to end from a clean checkout; its steps
-ran one by one for tile run 5 and top run 19, about three hours in all.
+`make signoff` has not yet run end to end from a clean checkout.
 
 Other targets:
 
@@ -62,10 +63,13 @@ Other targets:
 | `make model-test` | 33 unit tests of the reference model |
 | `make vectors` | writes `tests/cases/` from `model/gen_vectors.py` |
 | `make tile-test` | the tile's own harness at LANES = 2 and 4, with its faults |
+| `make feeder-test` | the feeder's harness, with survivor 104's mutation, which it must fail |
+| `make worst-paths` | worst paths by slack from a sign-off run's reports |
+| `make handoff`, `make handoff-selftest` | the hand-off views in `build/handoff/`, read back; each check on a damaged view |
 | `make bench`, `make mutants` | `signoff` design and bench checks of `etc_top`, with mutants |
 | `make flow-<level>-<stage>` | an ORFS stage (`synth`, `floorplan`, `place`, `cts`, `grt`, `route`, `finish`) of `etc_tile` or `etc_top` |
 | `make flow-etc_tile-abstract` | the tile's LEF and per-corner Liberty, one corner a session |
-| `make top-eco` | timing repair of the routed top with `signoff`'s parasitics, as variant `eco` |
+| `make top-eco` | timing repair of the routed top with `signoff`'s parasitics, routed again, as variant `eco` |
 | `make flat-timing`, `make clock-report` | flat timing of both levels, and insertion delay and skew per level |
 | `make checks` | scan chain flush, four-state reset, SLVT share and power ratios on the final netlists |
 | `make bumps`, `make bumps-check` | the bump field's feed points for static drop, and their check |
@@ -146,10 +150,10 @@ Open:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the SRAM and clock-gate models |
 | `model/` | the bit-exact reference model, decoder, tests and vector generator |
-| `tests/` | generated vectors, the tile harness, and inputs of the own checks' self-tests |
+| `tests/` | generated vectors, the tile and feeder harnesses, and inputs of the own checks' self-tests |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
 | `scripts/` | the project's own checks and measurements, and the CI script |
 | `signoff/` | sign-off configurations, locked limits, generated bump fields and pending items |
-| `doc/` | specification, interface, design review, verification plan |
+| `doc/` | specification (with floorplan and clocking), interface, integration notes, design review, verification plan |
 | `runs/` | run records, report excerpts and layout pictures |
