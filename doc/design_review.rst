@@ -134,7 +134,12 @@ the fix and the test or run that covers it.
        FF from -49.5 to +72.5 ps between register pairs, against 10 ps
        either way, and hold -35.6 ps at FF on 148 endpoints. The tile pins
        lead the top's mean register arrival by 173.1 to 239.6 ps against the
-       tile's 211.1 ps insertion
+       tile's 211.1 ps insertion. Top run 22 budgets the tile views'
+       missing derate as hold uncertainty at the tile pins and holds flat
+       hold to -17.9 to -19.8 ps at every corner, but with each check's
+       derates the inputs' hold-side skew is +52.6 to +140.4 ps at FF; the
+       10 ps budget is replaced by the bounds of specification section
+       11.5, which no tap setting meets (C-1, C-2)
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every

@@ -17,9 +17,17 @@ top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
 top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
 top     19   sign-off (FAIL) -32.8 ps   -32.8 ps    -19.7 ps  0        0     57.0%        93,160.6 um2
+top     21   global route    -37.7 ps   -669.9 ps   +10.1 ps  0        n/a   n/a          93,160.6 um2
+top     21 c global route    -125.1 ps  -6,013.6 ps -1.3 ps   0        n/a   n/a          93,160.6 um2
+top     22   sign-off (FAIL) -22.5 ps   -22.5 ps    -19.9 ps  0        0     56.9%        93,160.6 um2
+top     23   global route    -94.0 ps   -1,757.6 ps +10.1 ps  0        n/a   n/a          93,160.6 um2
 ======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
 
-Top run 15 used a stand-in tile abstract and is an estimate. Top run 17's
+Runs 21 to 23 and the ECO stage on runs 19 and 22 are described in
+``runs/etc_top/run22.rst``. Run 22's sign-off fails ``record`` (its figures
+differ from run 19's row in ``runs/signoff.csv``) and leaves ``slack`` and
+``clocks`` open; its hold is worst at TT, -21.6 ps, with the hold
+uncertainty at the tile pins. Top run 15 used a stand-in tile abstract and is an estimate. Top run 17's
 sign-off trial could not read its final netlist (section 4 of
 ``runs/etc_top/run19.rst``); its setup and hold are sign-off's timing with 95
 clock nets unannotated. Top run 19 fails only ``slack`` and ``clocks``; its

@@ -143,7 +143,7 @@ On run 22 with signoff's parasitics the ECO's repair read, before routing:
 Figure                    Before     After
 ========================= ========== ==========
 Setup, SS                 -22.5 ps   +12.0 ps
-Hold, FF and SS           -35.9 ps   +2.1 ps
+Hold, worst of SS and FF  -35.9 ps   +2.1 ps
 Hold endpoints failing    591        0
 New cells                 -          563
 ========================= ========== ==========
@@ -152,3 +152,65 @@ The setup miss was ``u_tile5/res_valid`` to the output queue's row-1,
 column-1 path gate (``u_outq.g_row[1].g_column[1].u_path_cg.u_icg/ENA``);
 one Vt swap mended it. The hold misses were at the tile pins, with the hold
 uncertainty there: ``u_tile1/feed_data[224]`` was the worst.
+
+The ECO on run 22 (variant ``r22eco``) fell back to the full route after its
+DRT-1231 and ended with 343 violations after 64 iterations, most of them
+metal spacing on M1 and M2 between the output queue's gated-clock nets and
+the supply rails (``eco_route_drc.rpt``). Its result is not used. The ECO
+session had not read the platform's routing layers (clocks on M4 to M7),
+which the flow sets at floorplan; ``eco.tcl`` now sources
+``FASTROUTE_TCL`` first. A second ECO on run 22 with that change
+(variant ``r22eco2``, far leaf sinks split at 40 um) was still routing when
+this record was written.
+
+5 Run 22 sign-off and flat timing
+================================================================================
+
+Run 22 is routed with no overflow and 0 DRC. Its flow read the top SDC with
+62 ps of setup uncertainty at the tile pins as well, which was dropped
+before commit 9d92f07; its sign-off reads the SDC of that commit.
+``signoff`` (``run22_signoff.txt``) passes 27 checks, leaves ``slack`` and
+``clocks`` open, and fails ``record``, whose reference row in
+``runs/signoff.csv`` is run 19's. The table below compares the classes of
+the milestone with run 19.
+
+=================================== ==================== ====================
+Figure                              Top run 19           Top run 22
+=================================== ==================== ====================
+Sign-off setup, SS                  -32.8 ps             -22.5 ps
+Sign-off hold, SS / TT / FF         -52.2 / -29.5 /      -18.9 / -21.6 /
+                                    -19.7 ps             -19.9 ps
+Hold uncertainty at the tile pins   8 ps                 40 / 31 / 24 ps
+Hold endpoints failing (FF)         119                  48
+Flat setup, SS                      -47.7 ps             -38.4 ps
+Flat hold, SS / TT / FF             -84.1 / -51.9 /      -17.9 / -19.8 /
+                                    -35.6 ps             -18.8 ps
+Clock-pin slew at TT                93.0 ps, 44 pins     98.9 ps, 33 pins
+Hold buffers (``hold*``, routed)    2,460                1,957
+Clock skew, registers (sign-off)    -                    203.5 ps
+Static IR drop, worst rail          0.92%                1.01% (7.04 mV)
+Power at TT                         64.33 mW             64.44 mW
+Placed cells                        24,099               23,606
+Utilization                         56.98%               56.94%
+SLVT, all placed cells              12.68%               12.72%
+Scan flush, 20 chains               PASS                 PASS
+=================================== ==================== ====================
+
+The hold figures of run 22 include the hold uncertainty at the tile pins,
+which sign-off of run 19 did not have; run 19 read with it gives -84.2 ps
+at SS. Sign-off and flat timing now read the same hold at the tile pins
+within 1 ps at SS (-18.9 against -17.9 ps). The setup miss is the
+``res_valid`` gate enable of section 4. Flat timing's worst setup path,
+-38.4 ps, starts at ``u_tile5/u_pack.res_valid`` and ends at the same gate;
+its other 31 failing setup endpoints are not interface paths, and were not
+read further.
+
+The clock-pin slew is not mended: every stager leaf net held the tree
+builder's dummy load, so the leaf-driver move left it out, and its BUFx12
+stayed at x = 44 um with sinks up to x = 115 um. The leaf test now lets the
+dummy loads move with their driver; on run 22's routed database it finds
+49 leaf nets, the stager's among them. No run has used that yet.
+
+The interface skew, now taken with each check's derates, does not fit the
+budget at any corner (``run22_flat_timing.txt``): at FF the inputs' hold
+side runs from +52.6 to +140.4 ps against +6.6 ps (section 3).

@@ -7,27 +7,31 @@ blocks with 24-bit block addresses. It is hardened on ASAP7 at 1.081 GHz
 `fakeram_256x128` banks, the feeder, the output queue and the APB3 port, and
 eight copies of the hardened partition `etc_tile` in two rows.
 
-![etc_top routed, top run 19](runs/etc_top/run19_etc_top_routing.png)
+![etc_top placed, top run 22](runs/etc_top/run22_etc_top_placement.png)
 
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it.
 Sign-off figures are `signoff`'s; the others are the project's own scripts'.
+Top run 22's flow is at commit 9d92f07 (its SDC then also held a setup
+uncertainty at the tile pins, dropped in that commit); its sign-off and
+measurements read commit 61e1bf4's configuration.
 
 | Target | Limit | etc_tile | etc_top | Run |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | -32.8 ps, 1 endpoint | tile run 5, top run 19 (sign-off) |
-| Hold, every corner | slack >= 0 | +7.1 ps | -52.2 ps at SS, -19.7 ps at FF; 130 endpoints at `u_tile1`'s feed pins | tile run 5, top run 19 (sign-off) |
-| Flat timing across both levels | slack >= 0, interface skew within 10 ps at FF | - | setup -47.7 ps (SS), hold -84.1 ps (SS) and -35.6 ps (FF); skew -49.5 to +72.5 ps | top run 19, `make flat-timing` |
-| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 19 (sign-off) |
-| SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,619 cells, every tile copy counted | tile run 5, top run 19, `make slvt-share` |
-| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% VSS, 0.23% VDD | 0.92% VSS, 0.82% VDD; 1.19% in all | tile run 5, top run 19 (sign-off) |
+| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | -22.5 ps, 1 endpoint (`u_tile5/res_valid` to an output-queue gate enable) | tile run 5, top run 22 (sign-off) |
+| Hold, every corner | slack >= 0 | +7.1 ps | -18.9 ps (SS), -21.6 ps (TT), -19.9 ps (FF) at `u_tile1`'s feed pins, with the tile pins' hold uncertainty | tile run 5, top run 22 (sign-off) |
+| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup -38.4 ps (SS); hold -17.9, -19.8, -18.8 ps (SS, TT, FF); inputs' hold-side skew +52.6 to +140.4 ps at FF against +6.6 ps | top run 22 before the ECO, `make flat-timing` |
+| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 22 (sign-off) |
+| SLVT share of all placed cells | <= 32% | 14.16% | 12.72% of 206,126 cells, every tile copy counted | tile run 5, top run 22, `make slvt-share` |
+| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% VSS, 0.23% VDD | 1.01% (7.04 mV), worst rail; 1.28% or less with the tile's 0.27% added | tile run 5, top run 22 (sign-off) |
 | Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.60% (3.63 of 42.18 mW, top cells and eight tiles) | tile run 5, top run 19, `make power-ratio` |
 | Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.49% (12.86 of 42.18 mW) | tile run 5, top run 19, `make power-ratio` |
-| Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.98% (sign-off, routed) | tile run 5, top run 19 |
-| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,099 placed (2,460 hold buffers by count of the routed database); 184,294 in all levels | tile run 5, top run 19 (sign-off) |
-| Clock-pin slew at TT | <= 60 ps | met | 93.0 ps, 44 pins over | top run 19 (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | SIGNOFF FAIL: 27 checks pass, `slack` and `clocks` fail (listed in `signoff/pending`) | tile run 5, top run 19 |
+| Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.94% (sign-off, routed) | tile run 5, top run 22 |
+| Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 5, top run 22 (sign-off `goals`) |
+| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 23,606 placed (1,957 hold buffers by count of the routed database); 184,294 in all levels | tile run 5, top run 22 (sign-off) |
+| Clock-pin slew at TT | <= 60 ps | met | 98.9 ps, 33 pins of the stager | top run 22 (sign-off) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, 27 checks, both modes | SIGNOFF FAIL: 27 checks pass; `slack` and `clocks` open (`signoff/pending`); `record` fails against run 19's row | tile run 5, top run 22 |
 
 ## Build and test
 
@@ -89,59 +93,66 @@ Results go to `build/`, which is never committed.
 
 ## Status
 
-Figures come from commit c778d1f, whose flow made top run 19, and from the
-runs named in each line. Run records are in `runs/`; top runs 17 to 20 are in
-`runs/etc_top/run19.rst`.
+Figures come from tile run 5 and top run 22 (flow at commit 9d92f07), and
+from the runs named in each line. Run records are in `runs/`; top runs 21 to
+23 and the ECO stage are in `runs/etc_top/run22.rst`. The design is not
+signed off: `etc_top` has open items, listed below and in `signoff/pending`.
 
 RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
 changed `rtl/`. A later RTL change cites a report, a review finding or a
 failing test.
 
 Closed:
-- Specification, interface, design review table and verification plan in
-  `doc/`.
+- Specification (with floorplan and clocking), interface, integration notes,
+  design review table and verification plan in `doc/`.
 - Bit-exact reference model with 33 tests, and generated vectors.
 - RTL of both levels at full size: eight tiles at LANES = 2, four
   `fakeram_256x128` banks, a 384-bit feed, a 16-entry output queue.
 - Testbench of twelve runs, all passing under `signoff`. Mutants pass the
   bars: 28 of 30 over all modules and 16 of 20 in control logic. Lines and
-  branches are 100% covered.
+  branches are 100% covered. The feeder harness catches survivor 104.
 - `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` with 27 checks in
-  both modes (tile run 5), again under this commit's configuration with the
-  top's via field as its supply. Recorded in `runs/signoff.csv`.
-- `etc_top` routed to GDS with the tile's layout merged, and judged by
-  `signoff` in both modes (top run 19): DRC, LVS, routing, equivalence, RTL
-  match, structure, crossings, gate-level simulation, power, IR drop,
-  electrical, port skew and the rest pass. Recorded in `runs/signoff.csv`.
-- Scan: 20 chains (two a tile, three on the top's `clk_core` flops, one on
-  `pclk`), swapped and stitched by the project's odb scripts; the chain flush
-  passes on both levels' final netlists.
-- Top clock: a trunk from the register tree's stem along the spine, a tuned
-  tap chain at each tile pin, the banks on the register tree.
+  both modes (tile run 5). Recorded in `runs/signoff.csv`.
+- `etc_top` routed to GDS with the tile's layout merged and `VDD`/`VSS`
+  ports on its M9 straps, and judged by `signoff` in both modes (top run
+  22): DRC, LVS, routing, equivalence, RTL match, structure, crossings,
+  gate-level simulation, power, IR drop, electrical, port skew, goals and
+  the rest pass.
+- The tile views' missing derate at the tile pins is budgeted as hold
+  uncertainty in the top's SDC, so that sign-off and flat timing read the
+  same hold there (-18.9 against -17.9 ps at SS, run 22).
+- Scan: 20 chains, swapped and stitched by the project's odb scripts; the
+  chain flush passes on run 22's final netlist (29,913 flops).
+- `make handoff` writes and reads back the hand-off views (run on top run 19's
+  database; each check fails on a damaged view).
 - The project's own measurements, each seen to fail on a broken input: flat
-  timing, clock report, scan flush, four-state reset, SLVT share, power
-  ratios, floorplan targets at both levels, bump field.
+  timing with derated interface skew, clock report, scan flush, four-state
+  reset, SLVT share, power ratios, floorplan targets at both levels, bump
+  field, worst-path excerpts.
 
 Open:
-- Top timing (`signoff/pending`): setup -32.8 ps on one path from
-  `u_tile1/res_valid`, and hold misses at `u_tile1`'s feed pins at every
-  corner (-52.2 ps at SS). `u_tile1`'s clock pin leads the top's mean register
-  arrival by 173 ps at FF against the tile's 211 ps insertion.
-- Clock-pin slew at TT: 93.0 ps on the stager's input flops, against 60 ps
-  (`signoff/pending`).
-- Flat timing fails: interface skew from -49.5 to +72.5 ps at FF against 10 ps
-  either way (DR-12), hold -84.1 ps at SS. The tile views hide up to about
-  30 ps of the interface's hold against the flat figures.
-- The ECO stage (`make top-eco`) repairs run 19's sign-off slack on the
-  tile views (setup +10.4 ps, hold -3.4 ps before routing), but its
-  detailed route stops with DRT-1231 at `u_outq.g_entry[1].word[79]/SE`
-  beside a new delay cell; no ECO result is signed off
-  (`runs/etc_top/run19.rst`, sections 6 and 8).
-- One mutant survivor (104) has no test; five more are caught only by the
-  tile harness, which `signoff` does not run (`doc/verification.rst`,
-  section 4.1).
-- `u_bank1.u_ram` is clocked 46 ps after the mean register arrival at FF, its
-  tree node having no tap buffer to remove.
+- Top timing (`signoff/pending`, run 22): setup -22.5 ps from
+  `u_tile5/res_valid` to an output-queue gate enable; hold -18.9 to
+  -21.6 ps at `u_tile1`'s feed pins. The ECO stage mends both on signoff's
+  parasitics before routing (+12.0 and +2.1 ps), but its routes have not
+  finished clean: DRT-1231 on output-queue scan pins, then 343 violations in
+  the full route of run 22's ECO. No ECO result is signed off.
+- Clock-pin slew at TT: 98.9 ps on 33 stager clock pins, against 60 ps. The
+  stager's leaf nets held a dummy load and escaped the leaf-driver move; the
+  fix is in `flow/common/clock_leaf.tcl` and has not run in a flow.
+- Interface skew (design review C-1, C-2, C-9): with 5% on both clock
+  branches below the trunk's split, each input pair spreads by about 95 ps
+  at FF, and no tap setting meets the tile's input hold budget (+6.6 ps at
+  FF) and its setup budget (-81 ps) together. The tile's port budgets must
+  change and the tile be closed again.
+- Flat timing fails: setup -38.4 ps at SS, hold about -18 to -20 ps at
+  every corner (run 22 before the ECO).
+- `make signoff` has not run end to end from a clean checkout, and no
+  release is made.
+- Power ratios and the three power figures are from top run 19; run 22's
+  were not measured.
+- Five mutant survivors are caught only by the tile harness, which `signoff`
+  does not run (`doc/verification.rst`, section 4.1).
 
 ## Repository
 
