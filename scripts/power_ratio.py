@@ -31,14 +31,20 @@ def arguments():
     parser.add_argument("--tile-out", default="build/checks/power/etc_tile", help="one signoff folder per run of the tile below this")
     parser.add_argument("--tiles", type=int, default=8, help="tile copies in the top")
     parser.add_argument("--read-only", action="store_true", help="judge the reports already in --out, run nothing")
+    parser.add_argument("--tile-read-only", action="store_true",
+                        help="run the top's power only, and take the tile's reports already in --tile-out")
+    parser.add_argument("--define", action="append", default=[], metavar="NAME=VALUE",
+                        help="a further -D of the top's signoff runs, e.g. variant=r22")
     return parser.parse_args()
 
 
 # -----------------------------------------------------------------------------
 # Runs
 # -----------------------------------------------------------------------------
-def run_signoff(config, var, run, folder, cores):
+def run_signoff(config, var, run, folder, cores, defines=()):
     command = ["signoff", "run", config, "--only", "power", "-D", f"{var}={run}", "--out", str(folder), "-j", str(cores)]
+    for define in defines:
+        command += ["-D", define]
     folder.parent.mkdir(parents=True, exist_ok=True)
     log = folder.parent / f"{run}.log"
     with open(log, "w") as handle:
@@ -95,11 +101,14 @@ def main():
     if args.tile_config:
         levels.append((args.tile_config, Path(args.tile_out), args.tiles))
     jobs = [(config, folder / run, run) for config, folder, _ in levels for run in runs]
+    if args.tile_read_only:
+        jobs = [job for job in jobs if job[0] == args.config]
 
     if not args.read_only:
         cores = max(1, args.jobs // len(runs))
         with ThreadPoolExecutor(len(runs)) as pool:
-            codes = list(pool.map(lambda job: run_signoff(job[0], args.var, job[2], job[1], cores), jobs))
+            codes = list(pool.map(lambda job: run_signoff(job[0], args.var, job[2], job[1], cores,
+                                                          args.define if job[0] == args.config else ()), jobs))
         for (config, folder, run), code in zip(jobs, codes):
             print(f"signoff run {config} -D {args.var}={run}: exit {code}, log {folder.parent / (run + '.log')}")
 

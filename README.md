@@ -25,8 +25,8 @@ measurements read commit 61e1bf4's configuration.
 | Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 22 (sign-off) |
 | SLVT share of all placed cells | <= 32% | 14.16% | 12.72% of 206,126 cells, every tile copy counted | tile run 5, top run 22, `make slvt-share` |
 | Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% VSS, 0.23% VDD | 1.01% (7.04 mV), worst rail; 1.28% or less with the tile's 0.27% added | tile run 5, top run 22 (sign-off) |
-| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.60% (3.63 of 42.18 mW, top cells and eight tiles) | tile run 5, top run 19, `make power-ratio` |
-| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.49% (12.86 of 42.18 mW) | tile run 5, top run 19, `make power-ratio` |
+| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.84% (3.74 of 42.29 mW, top cells and eight tiles) | tile run 5, top run 22, `make power-ratio` |
+| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.67% (12.97 of 42.29 mW) | tile run 5, top run 22, `make power-ratio` |
 | Utilization | tile 62%, top 56% | 61.84% after the scan swap | 56.94% (sign-off, routed) | tile run 5, top run 22 |
 | Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 5, top run 22 (sign-off `goals`) |
 | Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 23,606 placed (1,957 hold buffers by count of the routed database); 184,294 in all levels | tile run 5, top run 22 (sign-off) |
@@ -149,8 +149,6 @@ Open:
   every corner (run 22 before the ECO).
 - `make signoff` has not run end to end from a clean checkout, and no
   release is made.
-- Power ratios and the three power figures are from top run 19; run 22's
-  were not measured.
 - Five mutant survivors are caught only by the tile harness, which `signoff`
   does not run (`doc/verification.rst`, section 4.1).
 
