@@ -237,24 +237,23 @@ held high (``make checks``). Capture is not a timed mode.
 9 Open items
 ================================================================================
 
-The open items stand as follows.
+The open items stand as follows, at top run 22.
 
-* Top timing (``signoff/pending``): setup -32.8 ps on one path from
-  ``u_tile1/res_valid``, and hold misses at ``u_tile1``'s feed pins at every
-  corner (-52.2 ps at SS). ``u_tile1``'s clock pin leads the top's mean
-  register arrival by 173 ps at FF against the tile's 211 ps insertion.
-* Clock-pin slew at TT: 93.0 ps on the stager's input flops, against 60 ps
+* Top timing (``signoff/pending``): setup -22.5 ps from
+  ``u_tile5/res_valid`` to an output-queue gate enable, and hold -18.9 to
+  -21.6 ps at ``u_tile1``'s feed pins at every corner, with the hold
+  uncertainty at the tile pins that stands for the derate the tile's views
+  lack. The ECO stage mends both before routing; none of its routed results
+  is clean or signed off (``runs/etc_top/run22.rst``, section 4).
+* Clock-pin slew at TT: 98.9 ps on 33 stager clock pins, against 60 ps
   (``signoff/pending``).
-* Flat timing fails: interface skew from -49.5 to +72.5 ps at FF against
-  10 ps either way (DR-12), hold -84.1 ps at SS. The tile views hide up to
-  about 30 ps of the interface's hold against the flat figures.
-* The ECO stage (``make top-eco``) repairs run 19's sign-off slack on the
-  tile views (setup +10.4 ps, hold -3.4 ps before routing), but its detailed
-  route stops with DRT-1231 at ``u_outq.g_entry[1].word[79]/SE`` beside a new
-  delay cell. No ECO result is signed off (``runs/etc_top/run19.rst``,
-  sections 6 and 8).
-* One mutant survivor (104) has no test. Five more are caught only by the
-  tile harness, which ``signoff`` does not run (the Sarcolite-ETC
-  verification plan, section 4.1).
-* ``u_bank1.u_ram`` is clocked 46 ps after the mean register arrival at FF,
-  its tree node having no tap buffer to remove.
+* Flat timing fails: setup -38.4 ps at SS, hold -17.9 to -19.8 ps at every
+  corner. Interface skew, taken with each check's derates, is beyond the
+  tile's port budgets at every corner (the Sarcolite-ETC specification,
+  section 11.5; design review C-1 and C-2). The tile's input budgets must
+  change before the interface can close.
+* Five mutant survivors are caught only by the tile harness, which
+  ``signoff`` does not run (the Sarcolite-ETC verification plan,
+  section 4.1).
+* ``make signoff`` has not run end to end from a clean checkout, and no
+  release is made.

@@ -1245,12 +1245,12 @@ branch stays no earlier than 5 ps before the mean.
 The table below gives the tile's insertion delay to its registers in tile
 run 5.
 
-====== ========= ======== ======== ======== ==============================
+====== ========= ======== ========= ======== =================================
 Corner Registers Min (ps) Mean (ps) Max (ps) Run
-====== ========= ======== ======== ======== ==============================
-SS     2,973     376.9    409.5    436.2    Tile run 5, ``make clock-report``
-FF     2,973     194      211.1    225      Tile run 5, ``make clock-report``
-====== ========= ======== ======== ======== ==============================
+====== ========= ======== ========= ======== =================================
+SS     2,973     376.9    409.5     436.2    Tile run 5, ``make clock-report``
+FF     2,973     194      211.1     225      Tile run 5, ``make clock-report``
+====== ========= ======== ========= ======== =================================
 
 The fast view's ``max_clock_tree_path`` (218.6 ps) is the insertion that the
 top allows for at each tile pin.
