@@ -214,3 +214,11 @@ dummy loads move with their driver; on run 22's routed database it finds
 The interface skew, now taken with each check's derates, does not fit the
 budget at any corner (``run22_flat_timing.txt``): at FF the inputs' hold
 side runs from +52.6 to +140.4 ps against +6.6 ps (section 3).
+
+``make clock-report`` on run 22 (``run22_clock_report_slow.txt`` and
+``_fast.txt``) puts the top's ``clk_core`` registers at 687.9 to 891.3 ps at
+SS, mean 781.6 ps (run 19: 772.9 to 957.5 ps, mean 849.5 ps). Each bank
+is within 26 ps of that mean but ``u_bank2.u_ram``, 46 ps after it at SS;
+its target is its own writers' mean less 25 ps, and those flops sit late
+(``clock_macros.txt``: 891.6 ps against a target of 896.5 ps before the
+delay line).
