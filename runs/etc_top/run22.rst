@@ -160,8 +160,11 @@ the supply rails (``eco_route_drc.rpt``). Its result is not used. The ECO
 session had not read the platform's routing layers (clocks on M4 to M7),
 which the flow sets at floorplan; ``eco.tcl`` now sources
 ``FASTROUTE_TCL`` first. A second ECO on run 22 with that change
-(variant ``r22eco2``, far leaf sinks split at 40 um) was still routing when
-this record was written.
+(variant ``r22eco2``, far leaf sinks split at 40 um, 608 new cells) stopped
+at DRT-1231 on the same pin, ``u_outq.g_entry[13].word[31]$_DFF_P_/SI``,
+in its third iteration, so the routing layers are not the cause of the
+DRT-1231. Its full route was still running when this record was written,
+and its result is not reported.
 
 5 Run 22 sign-off and flat timing
 ================================================================================
