@@ -174,8 +174,8 @@ Run 22 is routed with no overflow and 0 DRC. Its flow read the top SDC with
 before commit 9d92f07; its sign-off reads the SDC of that commit.
 ``signoff`` (``run22_signoff.txt``) passes 27 checks, leaves ``slack`` and
 ``clocks`` open, and fails ``record``, whose reference row in
-``runs/signoff.csv`` is run 19's. The table below compares the classes of
-the milestone with run 19.
+``runs/signoff.csv`` is run 19's. The table below compares the figures of
+each violation class with run 19.
 
 =================================== ==================== ====================
 Figure                              Top run 19           Top run 22
