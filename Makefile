@@ -117,8 +117,10 @@ signoff-top:
 	$(MAKE) top-eco ECO_SOURCE=base ECO_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(TOP_PARASITICS)/parasitics
 	$(SIGNOFF) run signoff/etc_top.toml -D variant=eco -j $(JOBS) $(SIGNOFF_RECORD)
 
+# Each measurement runs even when one before it fails (-k); make still ends
+# with a failure if any of them failed.
 measurements:
-	$(MAKE) flat-timing clock-report checks
+	$(MAKE) -k flat-timing clock-report checks
 
 signoff-record:
 	$(MAKE) signoff SIGNOFF_RECORD=--record

@@ -171,24 +171,60 @@ log_cmd global_route -end_incremental
 # -----------------------------------------------------------------------------
 # Detailed route, fill and supply
 # -----------------------------------------------------------------------------
-# Should the router still stop on a pin without an access point, every
-# signal wire is destroyed and both routers start again.
-# Run 19's ECO stopped so at u_outq.g_entry[1].word[79]/SE three times, with
-# the neighbours' wires cleared up to 4 um along the row and with one site
-# of padding around each new cell.
-if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} {
-  set eco_nets 0
-  foreach net [$eco_block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [$net getWire] eq "NULL"} continue
-    odb::dbWire_destroy [$net getWire]
-    incr eco_nets
+# The router can stop on a pin without an access point (DRT-1231), on a net
+# that the ECO did not touch: run 19's ECO at u_outq.g_entry[1].word[79]/SE,
+# run 22's at u_outq.g_entry[13].word[31]/SI, each in the third iteration.
+# Destroying every signal wire and routing from scratch then ended run 22's
+# ECO with 343 violations. Instead, each pin named in a DRT-1231 has the
+# wires of its cell's nets, and of the cells beside it in its row (within
+# ECO_NEAR_UM), destroyed, and detailed route runs again, up to
+# ECO_ROUTE_ROUNDS times. The router's output of each round is kept in
+# eco_route_<round>.log.
+proc eco_route_stuck_pins {log} {
+  set pins {}
+  set channel [open $log r]
+  while {[gets $channel line] >= 0} {
+    if {[regexp {DRT-1231\] Pin (\S+) does not have access point} $line -> pin]} {
+      lappend pins [string map {\\ {}} $pin]
+    }
   }
-  utl::warn FLW 791 "eco: detailed route stopped ($eco_message); all $eco_nets routed nets lose their wires, route again"
-  log_cmd global_route -congestion_iterations 30 -verbose
-  if {[catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]} {
-    error "eco: detailed route stopped again: $eco_message"
-  }
+  close $channel
+  return [lsort -unique $pins]
 }
+
+proc eco_clear_pins {pins reach_um} {
+  set block [ord::get_db_block]
+  set changed {}
+  foreach pin $pins {
+    set iterm [$block findITerm $pin]
+    if {$iterm eq "NULL"} {
+      error "eco: no pin $pin in the database"
+    }
+    lappend changed [$iterm getInst]
+  }
+  set ::eco_changed $changed
+  return [eco_clear $reach_um]
+}
+
+set eco_round 0
+while {1} {
+  set eco_log $::env(REPORTS_DIR)/eco_route_$eco_round.log
+  utl::teeFileBegin $eco_log
+  set eco_failed [catch {detailed_route -output_drc $::env(REPORTS_DIR)/eco_route_drc.rpt -verbose 1} eco_message]
+  utl::teeFileEnd
+  if {!$eco_failed} break
+  set eco_pins [eco_route_stuck_pins $eco_log]
+  if {![llength $eco_pins]} {
+    error "eco: detailed route stopped ($eco_message), and $eco_log names no pin without an access point"
+  }
+  incr eco_round
+  if {$eco_round > $::env(ECO_ROUTE_ROUNDS)} {
+    error "eco: detailed route stopped $eco_round times; last at [join $eco_pins {, }]"
+  }
+  lassign [eco_clear_pins $eco_pins $::env(ECO_NEAR_UM)] eco_cells eco_nets
+  utl::warn FLW 791 "eco: detailed route stopped at [join $eco_pins {, }] ($eco_message); $eco_cells cells with neighbours, $eco_nets nets lose their wires; round $eco_round"
+}
+utl::info FLW 795 "eco: detailed route finished after $eco_round rounds of DRT-1231"
 log_cmd filler_placement $::env(FILL_CELLS)
 log_cmd global_connect
 log_cmd check_placement -verbose

@@ -49,9 +49,10 @@ top-early:
 ECO_SOURCE      ?= base
 ECO_VARIANT     ?= eco
 ECO_PARASITICS  ?= $(FLOW_ROOT)/build/signoff/etc_top/parasitics
-ECO_HOLD_MARGIN ?= 5
+ECO_HOLD_MARGIN ?= 8
 ECO_NEAR_UM     ?= 1
-ECO_LEAF_REACH  ?= 50
+ECO_LEAF_REACH  ?= 40
+ECO_ROUTE_ROUNDS ?= 6
 ECO_FROM        := $(TOP_WORK)/results/asap7/etc_top/$(ECO_SOURCE)
 ECO_TO          := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VARIANT)
 
@@ -63,5 +64,5 @@ top-eco:
 
 top-eco-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco.tcl,eco) \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
 	$(call flow_orfs,etc_top) do-6_final.sdc do-6_report do-gds
