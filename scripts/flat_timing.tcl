@@ -199,8 +199,50 @@ if {[llength $failures] > $allowed} {
 # -----------------------------------------------------------------------------
 set ::env(SIGNOFF_MODE) $mode
 set ::clock_tree_built 1
-if {[catch {read_sdc $sdc} message]} {
+
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival of signoff's SDC helper, /opt/signoff/sdc.tcl).
+# At the top, signoff reads each tile as a hardened block, whose registers
+# the helper leaves out of that mean. Read flat, the tiles' 23,784 registers
+# would enter it and move the reference later than the one that the top's
+# sign-off and flow use (top run 22: 32 setup misses at SS from m_blk_ready
+# to u_outq.out_word, none in sign-off). While the SDC is read, the helper's
+# register list therefore leaves out every register inside a tile copy.
+rename ::source ::flat_timing_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::flat_timing_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl"
+      && [info commands ::clock_arrival::latencies] ne ""
+      && [info commands ::clock_arrival::latencies_all] eq ""} {
+    rename ::clock_arrival::latencies ::clock_arrival::latencies_all
+    proc ::clock_arrival::latencies {{skip {}}} {
+      set found {}
+      dict for {clock pins} [latencies_all $skip] {
+        dict for {pin corners} $pins {
+          if {![::inside_tile [sta::get_full_name $pin]]} {
+            dict set found $clock $pin $corners
+          }
+        }
+      }
+      return $found
+    }
+  }
+  return $result
+}
+set sdc_failed [catch {read_sdc $sdc} message]
+rename ::source {}
+rename ::flat_timing_source ::source
+if {$sdc_failed} {
   stop "constraints: $message"
+}
+if {[info commands ::clock_arrival::latencies_all] eq ""} {
+  stop "constraints: the SDC did not source signoff's sdc.tcl, so the tiles' registers could not be left out of the mean arrival"
+}
+say ""
+say "Port budget references (top registers only)"
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $key ,] clock pin
+  say [format "  %-10s %s" $clock $pin]
 }
 
 # -----------------------------------------------------------------------------
@@ -408,6 +450,15 @@ foreach tile $tiles {
 }
 report_checks -through $every_tile_pin -path_delay max -format full_clock_expanded > $out/interface_paths.txt
 report_checks -through $every_tile_pin -path_delay min -format full_clock_expanded >> $out/interface_paths.txt
+
+# Failing endpoints of the whole design, worst first, up to 200 each way,
+# and the worst path of each check with its clocks expanded
+report_checks -path_delay max -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack -format end > $out/failing_endpoints.txt
+report_checks -path_delay min -group_path_count 200 -endpoint_path_count 1 \
+  -slack_max 0 -sort_by_slack -format end >> $out/failing_endpoints.txt
+report_checks -path_delay max -format full_clock_expanded > $out/worst_paths.txt
+report_checks -path_delay min -format full_clock_expanded >> $out/worst_paths.txt
 
 figure done
 close $report
