@@ -570,10 +570,13 @@ are listed below.
      - Passed at both levels' RTL
    * - Flat timing
      - The final netlists of both levels linked flat in ``sta`` with each
-       level's extracted parasitics. Setup and hold across the tile
-       boundary at the slow and fast corners, and the skew of interface
-       registers within 10 ps at the fast corner, at the slow, typical and
-       fast corners in both modes. This covers DR-12.
+       level's extracted parasitics, at the slow, typical and fast corners
+       in both modes. Setup and hold over every endpoint, and the skew of
+       each interface register pair, taken with its check's derates,
+       against the bounds of specification section 11.5. The port budgets
+       count from the register nearest the mean arrival of the top's own
+       registers, as in the top's sign-off, where the tiles are blocks.
+       This covers DR-12.
      - Failed (top run 19): hold -84.1 ps at SS and -35.6 ps at FF in
        func, setup -47.7 ps at SS, interface skew -49.5 to +72.5 ps at FF
    * - Utilization
