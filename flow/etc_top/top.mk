@@ -65,4 +65,5 @@ top-eco:
 top-eco-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco.tcl,eco) \
 	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
-	$(call flow_orfs,etc_top) do-6_final.sdc do-6_report do-gds
+	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
+	$(call flow_orfs,etc_top) do-6_report do-gds
