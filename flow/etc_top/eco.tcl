@@ -58,7 +58,10 @@ foreach {corner file} {slow SS fast FF} {
   log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
 }
 
-log_cmd repair_timing -setup -setup_margin 0 -skip_last_gasp -verbose
+# No buffer removal: on the clean build's top (run 24) the first move,
+# UnbufferMove, stopped the incremental global router with GRT-0703 (no
+# route segment at the merged net's pin).
+log_cmd repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
 log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
 
 # repair_timing leaves a few hold endpoints (RSZ-0064): run 19's ECO left
