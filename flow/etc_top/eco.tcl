@@ -50,9 +50,20 @@ foreach inst [$eco_block getInsts] {
 log_cmd global_route -start_incremental
 
 # Clock leaf nets that reach sinks beyond ECO_LEAF_REACH um get a buffer
-# for each far group (flow/common/clock_leaf.tcl).
+# for each far group (flow/common/clock_leaf.tcl); 0 leaves them alone.
+# The buffer adds a stage: on run 22 the 35 splits put u_stager.in_store's
+# clock 71 ps after the mean at SS (signoff port_skew, bound 46.25 ps). The
+# tree step's leaf move now holds the clock-pin slew (run 24: no pin over
+# 60 ps at TT before the ECO), so the split is off by default.
 source $::env(FLOW_COMMON)/clock_leaf.tcl
-clock_leaf_split $::env(ECO_LEAF_REACH) BUFx4_ASAP7_75t_R
+if {$::env(ECO_LEAF_REACH) > 0} {
+  clock_leaf_split $::env(ECO_LEAF_REACH) BUFx4_ASAP7_75t_R
+}
+
+# Port registers more than ECO_PORT_SKEW ps from their clock's mean at SS
+# move to a nearer leaf net of their branch within ECO_RELEAF_REACH um
+# (run 24: u_stager.beat_q[4] and used_q[2], 67.6 and 66.0 ps late).
+lassign [clock_port_releaf $::env(ECO_PORT_SKEW) $::env(ECO_RELEAF_REACH)] eco_releafed eco_releaf_nets
 estimate_parasitics -placement
 foreach {corner file} {slow SS fast FF} {
   log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
@@ -67,10 +78,20 @@ log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0
 # repair_timing leaves a few hold endpoints (RSZ-0064): run 19's ECO left
 # u_outq.count_q[2] from m_blk_ready at -3.4 ps. Each gets a delay cell at
 # its own pin, the smallest that brings hold to 0 ps with setup still met.
+# The endpoints are named first: a path end found before an insertion is
+# stale after it (an assertion in sta::Properties stopped the clean build's
+# ECO at the second endpoint).
 set eco_leftover 0
+set eco_hold_names {}
 foreach path_end [find_timing_paths -path_delay min -slack_max 0 -group_path_count 200 -endpoint_path_count 1] {
-  set pin [get_property $path_end endpoint]
-  set name [get_full_name $pin]
+  lappend eco_hold_names [get_full_name [get_property $path_end endpoint]]
+}
+foreach name [lsort -unique $eco_hold_names] {
+  set pin [get_pins -quiet $name]
+  if {$pin eq ""} {
+    utl::warn FLW 797 "eco: $name keeps its hold miss, it is no cell pin"
+    continue
+  }
   set buffer [insert_buffer -load_pins $pin -buffer_cell HB1xp67_ASAP7_75t_R \
     -buffer_name eco_hold -net_name eco_hold_net]
   foreach cell {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
@@ -124,10 +145,16 @@ foreach inst [$eco_block getInsts] {
     incr eco_new
   } elseif {[dict get $eco_before $name] ne [[$inst getMaster] getName]} {
     incr eco_resized
-  } else {
+  } elseif {$inst ni $eco_releafed} {
     continue
   }
   lappend eco_changed $inst
+}
+# The leaf nets that the moved port registers left lose their wires too.
+foreach net [lsort -unique $eco_releaf_nets] {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
 }
 
 # Wires off the nets of the changed cells and of the old cells within reach

@@ -51,7 +51,9 @@ ECO_VARIANT     ?= eco
 ECO_PARASITICS  ?= $(FLOW_ROOT)/build/signoff/etc_top/parasitics
 ECO_HOLD_MARGIN ?= 8
 ECO_NEAR_UM     ?= 1
-ECO_LEAF_REACH  ?= 40
+ECO_LEAF_REACH  ?= 0
+ECO_PORT_SKEW   ?= 36
+ECO_RELEAF_REACH ?= 30
 ECO_ROUTE_ROUNDS ?= 6
 ECO_FROM        := $(TOP_WORK)/results/asap7/etc_top/$(ECO_SOURCE)
 ECO_TO          := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VARIANT)
@@ -64,6 +66,7 @@ top-eco:
 
 top-eco-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco.tcl,eco) \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_HOLD_MARGIN=$(ECO_HOLD_MARGIN) ECO_NEAR_UM=$(ECO_NEAR_UM) ECO_LEAF_REACH=$(ECO_LEAF_REACH) ECO_ROUTE_ROUNDS=$(ECO_ROUTE_ROUNDS) \
+	  ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_RELEAF_REACH=$(ECO_RELEAF_REACH)
 	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
 	$(call flow_orfs,etc_top) do-6_report do-gds
