@@ -117,7 +117,10 @@ set eco_added {}
 foreach inst [$eco_block getInsts] {
   if {![dict exists $eco_before [$inst getName]]} {
     lappend eco_added $inst
-  } elseif {[$inst getPlacementStatus] eq "PLACED"} {
+  } elseif {[$inst getPlacementStatus] eq "PLACED"
+            && [dict get $eco_before [$inst getName]] eq [[$inst getMaster] getName]} {
+    # A resized cell is not locked: run 24's ECO upsized place8829 to
+    # BUFx6f in place, over its neighbour (DPL-0033 after routing).
     $inst setPlacementStatus LOCKED
     lappend eco_locked $inst
   }
