@@ -72,8 +72,15 @@ foreach {corner file} {slow SS fast FF} {
 # No buffer removal: on the clean build's top (run 24) the first move,
 # UnbufferMove, stopped the incremental global router with GRT-0703 (no
 # route segment at the merged net's pin).
-log_cmd repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal -verbose
-log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin 0 -verbose
+# ECO_SETUP_MARGIN ps covers the estimate's error on the new nets: run 24's
+# repair at 0 ps read +2.1 ps and left u_bank2.u_ram/wd_in[22] at -0.9 ps
+# once extracted.
+log_cmd repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -skip_last_gasp -skip_buffer_removal -verbose
+# Hold repair keeps ECO_HOLD_SETUP_MARGIN ps of setup on the path: the new
+# nets are timed with placement estimates, and on run 24 two HB4 cells that
+# the estimate allowed on s_axis_tlast and m_blk_ready paths left setup at
+# -17.4 and -14.4 ps once extracted.
+log_cmd repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -setup_margin $::env(ECO_HOLD_SETUP_MARGIN) -verbose
 
 # repair_timing leaves a few hold endpoints (RSZ-0064): run 19's ECO left
 # u_outq.count_q[2] from m_blk_ready at -3.4 ps. Each gets a delay cell at
@@ -96,9 +103,9 @@ foreach name [lsort -unique $eco_hold_names] {
     -buffer_name eco_hold -net_name eco_hold_net]
   foreach cell {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R} {
     replace_cell $buffer $cell
-    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < 0} break
+    if {[get_property $pin slack_min] >= 0 || [get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_MARGIN)} break
   }
-  if {[get_property $pin slack_max] < 0} {
+  if {[get_property $pin slack_max] < $::env(ECO_HOLD_SETUP_MARGIN)} {
     remove_buffers $buffer
     utl::warn FLW 792 "eco: $name keeps its hold miss, a delay cell breaks its setup"
     continue
