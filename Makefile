@@ -95,12 +95,14 @@ check-selftest:
 # Every result from a clean checkout, in order: the tile to GDS, its abstract
 # (one corner a session), its sign-off; the top to GDS, the bump field
 # against the top's floorplan, signoff's parasitics of the routed top, the
-# ECO stage on them (variant eco), the top's sign-off of the ECO result;
+# ECO stage on them (variant eco), signoff's parasitics of the ECO result,
+# Vt swaps on those (variant eco_vt), the top's sign-off of that result;
 # then the project's own measurements on the final netlists. Both sign-off
 # runs compare their figures with runs/signoff.csv; signoff-record writes
 # them instead.
 SIGNOFF_RECORD ?=
 TOP_PARASITICS := build/signoff-only/etc_top-parasitics
+TOP_ECO_PARASITICS := build/signoff-only/etc_top-eco-parasitics
 
 .PHONY: signoff signoff-tile signoff-top signoff-record measurements
 signoff: signoff-tile signoff-top measurements
@@ -115,7 +117,9 @@ signoff-top:
 	$(MAKE) bumps-check
 	$(SIGNOFF) run signoff/etc_top.toml --only parasitics -D variant=base --out $(TOP_PARASITICS) -j $(JOBS)
 	$(MAKE) top-eco ECO_SOURCE=base ECO_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(TOP_PARASITICS)/parasitics
-	$(SIGNOFF) run signoff/etc_top.toml -D variant=eco -j $(JOBS) $(SIGNOFF_RECORD)
+	$(SIGNOFF) run signoff/etc_top.toml --only parasitics -D variant=eco --out $(TOP_ECO_PARASITICS) -j $(JOBS)
+	$(MAKE) top-eco-vt ECO_VT_SOURCE=eco ECO_VT_VARIANT=eco_vt ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics
+	$(SIGNOFF) run signoff/etc_top.toml -D variant=eco_vt -j $(JOBS) $(SIGNOFF_RECORD)
 
 # Each measurement runs even when one before it fails (-k); make still ends
 # with a failure if any of them failed.

@@ -10,7 +10,7 @@ patience = 4
 test = "workload"
 # The flow variant whose results are judged, the ECO stage's by default:
 # signoff run ... -D variant=NAME
-variant = "eco"
+variant = "eco_vt"
 
 # ------------------------------------------------------------------------------
 # Built files

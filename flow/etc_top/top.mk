@@ -72,3 +72,24 @@ top-eco-stage:
 	  ECO_PORT_SKEW=$(ECO_PORT_SKEW) ECO_RELEAF_REACH=$(ECO_RELEAF_REACH)
 	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
 	$(call flow_orfs,etc_top) do-6_report do-gds
+
+# Vt swaps on the routed ECO result, with signoff's parasitics of it, as
+# variant ECO_VT_VARIANT (flow/etc_top/eco_vt.tcl). No cell moves and no wire
+# changes.
+ECO_VT_SOURCE   ?= eco
+ECO_VT_VARIANT  ?= eco_vt
+ECO_VT_MARGIN   ?= 3
+ECO_VT_FROM     := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_SOURCE)
+ECO_VT_TO       := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_VARIANT)
+
+.PHONY: top-eco-vt top-eco-vt-stage
+top-eco-vt:
+	rm -rf $(ECO_VT_TO) && mkdir -p $(ECO_VT_TO)
+	cp $(ECO_VT_FROM)/1_2_yosys.v $(ECO_VT_FROM)/1_2_yosys.sdc $(ECO_VT_FROM)/6_final.odb $(ECO_VT_FROM)/6_final.sdc $(ECO_VT_TO)/
+	$(MAKE) --no-print-directory top-eco-vt-stage FLOW_VARIANT=$(ECO_VT_VARIANT)
+
+top-eco-vt-stage:
+	$(call flow_run,etc_top,flow/etc_top/eco_vt.tcl,eco_vt) \
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
+	$(call flow_orfs,etc_top) do-6_report do-gds
