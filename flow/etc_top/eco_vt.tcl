@@ -30,8 +30,53 @@ foreach inst [$eco_block getInsts] {
   dict set eco_before [$inst getName] [$inst getMaster]
 }
 
-log_cmd repair_timing -setup -sequence VTSwapSpeed -setup_margin $::env(ECO_VT_MARGIN) \
-  -skip_last_gasp -verbose
+# Each round takes the endpoints below ECO_VT_MARGIN ps of setup, worst
+# first, and swaps the RVT or LVT cells of each one's data path to their
+# SLVT twin, one at a time, keeping a swap only where hold stays met. (The
+# resizer's own Vt move, by -sequence, is not accepted by this OpenROAD.)
+proc eco_vt_twin {master} {
+  set name [$master getName]
+  if {![regexp {^(.*)_ASAP7_75t_(R|L)$} $name -> base flavor]} {
+    return ""
+  }
+  if {[regexp {^(DFF|SDF|ICG|DHL|DLL|TAP|FILL|DECAP)} $base]} {
+    return ""
+  }
+  return [[ord::get_db] findMaster ${base}_ASAP7_75t_SL]
+}
+
+set eco_margin $::env(ECO_VT_MARGIN)
+for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
+  set eco_ends [find_timing_paths -path_delay max -slack_max $eco_margin \
+    -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
+  if {![llength $eco_ends]} break
+  set eco_made 0
+  foreach path_end $eco_ends {
+    set eco_insts {}
+    foreach point [get_property $path_end points] {
+      set pin [get_property $point pin]
+      if {[$pin is_top_level_port]} continue
+      set inst [$pin instance]
+      if {$inst eq "NULL" || $inst eq ""} continue
+      lappend eco_insts [get_full_name $inst]
+    }
+    foreach inst_name [lsort -unique $eco_insts] {
+      set db_inst [sta::sta_to_db_inst [get_cells $inst_name]]
+      set twin [eco_vt_twin [$db_inst getMaster]]
+      if {$twin eq "" || $twin eq "NULL"} continue
+      set old [$db_inst getMaster]
+      replace_cell [get_cells $inst_name] [$twin getName]
+      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+        replace_cell [get_cells $inst_name] [$old getName]
+        continue
+      }
+      incr eco_made
+    }
+  }
+  utl::info FLW 803 [format "eco_vt: round %d, %d endpoints under %s ps, %d swaps, setup %.1f ps" \
+    $eco_round [llength $eco_ends] $eco_margin $eco_made [sta::time_sta_ui [sta::worst_slack_cmd max]]]
+  if {!$eco_made} break
+}
 
 # Every change must be a swap between twins: same count of cells, same
 # width, height and pin names, same place.

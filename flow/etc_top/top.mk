@@ -78,7 +78,7 @@ top-eco-stage:
 # changes.
 ECO_VT_SOURCE   ?= eco
 ECO_VT_VARIANT  ?= eco_vt
-ECO_VT_MARGIN   ?= 3
+ECO_VT_MARGIN   ?= 5
 ECO_VT_FROM     := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_SOURCE)
 ECO_VT_TO       := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_VARIANT)
 
