@@ -19,8 +19,17 @@ set eco_block [ord::get_db_block]
 set ::clock_tree_built 1
 read_sdc $::env(LEVEL_SDC)
 set_propagated_clock [all_clocks]
+# The stage loads the slow corner alone (CORNERS = slow, from top.mk). The
+# SDC's port budgets count from the register nearest the mean arrival at
+# every corner loaded, so with the fast corner beside it the session took
+# another reference register than signoff, which times one corner a run:
+# the first form of this stage, with both corners, read
+# m_blk_ready to u_outq.count_q[0] above its 5 ps margin, while signoff read
+# -1.5 ps there. Hold is checked here at SS, and at every corner by signoff.
 foreach {corner file} {slow SS fast FF} {
-  log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
+  if {$corner in $::env(CORNERS)} {
+    log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
+  }
 }
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1

@@ -90,6 +90,6 @@ top-eco-vt:
 
 top-eco-vt-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco_vt.tcl,eco_vt) \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_VT_MARGIN=$(ECO_VT_MARGIN)
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) CORNERS=slow
 	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
 	$(call flow_orfs,etc_top) do-6_report do-gds
