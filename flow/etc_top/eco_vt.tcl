@@ -12,25 +12,55 @@
 # setup by 1.5 ps at SS (m_blk_ready to u_outq.count_q[0]) with hold and
 # clocks met; this stage takes such residuals without another route.
 
+# The session is set up as signoff times a corner: Liberty, the database
+# without its written SDC, the extracted parasitics, then the level's SDC in
+# mode func at SS. The SDC's port budgets count from a register chosen from
+# the arrivals at that moment, so the parasitics must come first.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 6_final.odb 6_final.sdc
-
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+log_cmd read_db {*}[hier_options] $::env(RESULTS_DIR)/6_final.odb
 set eco_block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(LEVEL_SDC)
-set_propagated_clock [all_clocks]
-# The stage loads the slow corner alone (CORNERS = slow, from top.mk). The
-# SDC's port budgets count from the register nearest the mean arrival at
-# every corner loaded, so with the fast corner beside it the session took
-# another reference register than signoff, which times one corner a run:
-# the first form of this stage, with both corners, read
-# m_blk_ready to u_outq.count_q[0] above its 5 ps margin, while signoff read
-# -1.5 ps there. Hold is checked here at SS, and at every corner by signoff.
 foreach {corner file} {slow SS fast FF} {
   if {$corner in $::env(CORNERS)} {
     log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
   }
 }
+set ::env(SIGNOFF_MODE) func
+set ::env(SIGNOFF_CORNER) SS
+set ::clock_tree_built 1
+
+# The SDC's port budgets count from the register nearest the mean clock
+# arrival (at_mean_arrival, signoff's SDC helper /opt/signoff/sdc.tcl). In an
+# OpenROAD session the helper leaves the hardened blocks' and banks' clock
+# pins out of that mean; in signoff's sta it keeps them. The nearest register
+# then differs, and its late arrival with it: on run 24's ECO result a
+# session that read its SDC before the parasitics and without those pins
+# took u_feeder.g_column[3].data[182] (779.2 ps late) where signoff took a
+# register at 801.1 ps, so m_blk_ready to u_outq.count_q[0] read +20.4 ps
+# there and -1.5 ps in signoff. While the SDC is read, the helper keeps
+# every clock pin, as in signoff.
+rename ::source ::eco_vt_source
+proc ::source {args} {
+  set result [uplevel 1 [list ::eco_vt_source {*}$args]]
+  if {[file tail [lindex $args end]] eq "sdc.tcl" && [info commands ::clock_arrival::macros] ne ""} {
+    proc ::clock_arrival::macros {} { return {} }
+  }
+  return $result
+}
+set eco_sdc_failed [catch {read_sdc $::env(LEVEL_SDC)} eco_sdc_message]
+rename ::source {}
+rename ::eco_vt_source ::source
+if {$eco_sdc_failed} {
+  error "eco_vt: $eco_sdc_message"
+}
+set_propagated_clock [all_clocks]
+foreach key [lsort [array names ::clock_arrival::chosen]] {
+  utl::info FLW 804 "eco_vt: port budget reference $key"
+}
+# The stage loads the slow corner alone (CORNERS = slow, from top.mk), as
+# signoff times one corner a run. Hold is checked here at SS, and at every
+# corner by signoff.
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 
