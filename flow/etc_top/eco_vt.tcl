@@ -90,6 +90,9 @@ for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
     -group_path_count 50 -endpoint_path_count 1 -sort_by_slack]
   if {![llength $eco_ends]} break
   set eco_made 0
+  # The paths' cells are named before any swap: a path end found before a
+  # swap is stale after it (a crash in sta::PathExpanded otherwise).
+  set eco_paths {}
   foreach path_end $eco_ends {
     set eco_insts {}
     foreach point [get_property $path_end points] {
@@ -99,8 +102,19 @@ for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
       if {$inst eq "NULL" || $inst eq ""} continue
       lappend eco_insts [get_full_name $inst]
     }
-    foreach inst_name [lsort -unique $eco_insts] {
+    lappend eco_paths [lsort -unique $eco_insts]
+  }
+  foreach eco_insts $eco_paths {
+    foreach inst_name $eco_insts {
       set db_inst [sta::sta_to_db_inst [get_cells $inst_name]]
+      # Clock tree cells keep their Vt, so that no clock arrival moves.
+      set eco_clock 0
+      foreach iterm [$db_inst getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [[$iterm getNet] getSigType] eq "CLOCK"} {
+          set eco_clock 1
+        }
+      }
+      if {$eco_clock} continue
       set twin [eco_vt_twin [$db_inst getMaster]]
       if {$twin eq "" || $twin eq "NULL"} continue
       set old [$db_inst getMaster]
