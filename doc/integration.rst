@@ -9,9 +9,10 @@ die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
 Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
 specification, section Floorplan.
 
-``etc_tile`` is signed off (tile run 5). ``etc_top`` is not signed off: top
-run 19 fails the sign-off checks ``slack`` and ``clocks``, which stand in
-``signoff/pending`` (section 9).
+``etc_tile`` is signed off (tile runs 5 and 6). ``etc_top`` is not signed
+off: top run 24 misses hold by 4.7 ps at FF at one bank write-data pin,
+which stands in ``signoff/pending`` (section 9). Every other sign-off check
+of top run 24 passes.
 
 1 Instantiation
 ================================================================================
@@ -188,7 +189,9 @@ views, and what each leaves out, are listed below.
        empty cells.
    * - LEF
      - The block's outline, pins and obstructions
-     - --
+     - On top run 24 the macro has no ``VDD`` and ``VSS`` pins, which the
+       Liberty carries as ports; ``make handoff``'s LEF and Liberty check
+       fails on it (section 9).
    * - Liberty
      - The block at SS, TT and FF
      - Interface arcs only, with no path between the block's own
@@ -237,23 +240,29 @@ held high (``make checks``). Capture is not a timed mode.
 9 Open items
 ================================================================================
 
-The open items stand as follows, at top run 22.
+The open items stand as follows, at top run 24 (the build of
+``make signoff-record`` from a clean checkout, ``runs/etc_top/run24.rst``).
 
-* Top timing (``signoff/pending``): setup -22.5 ps from
-  ``u_tile5/res_valid`` to an output-queue gate enable, and hold -18.9 to
-  -21.6 ps at ``u_tile1``'s feed pins at every corner, with the hold
-  uncertainty at the tile pins that stands for the derate the tile's views
-  lack. The ECO stage mends both before routing; none of its routed results
-  is clean or signed off (``runs/etc_top/run22.rst``, section 4).
-* Clock-pin slew at TT: 98.9 ps on 33 stager clock pins, against 60 ps
-  (``signoff/pending``).
-* Flat timing fails: setup -38.4 ps at SS, hold -17.9 to -19.8 ps at every
-  corner. Interface skew, taken with each check's derates, is beyond the
-  tile's port budgets at every corner (the Sarcolite-ETC specification,
-  section 11.5; design review C-1 and C-2). The tile's input budgets must
-  change before the interface can close.
+* Hold at FF (``signoff/pending``): -4.7 ps from
+  ``u_stager.g_pins[2].wdata[22]`` to ``u_bank2.u_ram/wd_in[22]``, an
+  estimate on the typical-only bank view. Setup is met at every corner
+  (+5.3 ps at SS), and hold at SS and TT.
+* Bank clocks: ``u_bank1`` and ``u_bank2`` hang on one register-tree buffer
+  without a tap, and their clocks arrive 194 and 186 ps after the register
+  mean at SS. Run 24 carries 5,150 hold cells against run 22's 1,957;
+  how many sit on the banks' write inputs was not counted. The banks are
+  inside the block, so their clocks do not change its port timing.
+* Interface skew between the top and the tiles, taken with each check's
+  derates, is beyond the tile's port budgets at every corner (the
+  Sarcolite-ETC specification, section 11.5; design review C-1, C-2, C-9):
+  +15.1 to +113.3 ps on the hold side at FF against +6.6 ps. Flat timing
+  of both levels meets setup (+3.6 ps at SS) and hold at SS and TT, and
+  reads the bank pin's hold miss at FF. The tile's input budgets must
+  change before the interface skew check can pass.
 * Five mutant survivors are caught only by the tile harness, which
   ``signoff`` does not run (the Sarcolite-ETC verification plan,
   section 4.1).
-* ``make signoff`` has not run end to end from a clean checkout, and no
-  release is made.
+* ``make handoff`` on top run 24 writes every view; its GDS and timing
+  checks pass, and its LEF and Liberty check fails: the LEF macro lacks the
+  ``VDD`` and ``VSS`` pins that the Liberty carries (371 against 373 ports).
+* Release 1.0 is made from top run 24 and is not signed off at the top.

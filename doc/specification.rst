@@ -770,9 +770,9 @@ given below.
 =============== ============ ============== ===============================
 Run             Power        Share of full  Run
 =============== ============ ============== ===============================
-Full rate       42.29 mW     100%           Top run 22 and tile run 5
-Quarter rate    12.97 mW     30.67%         Top run 22 and tile run 5
-Idle            3.74 mW      8.84%          Top run 22 and tile run 5
+Full rate       42.23 mW     100%           Top run 24 and tile run 6
+Quarter rate    12.90 mW     30.54%         Top run 24 and tile run 6
+Idle            3.66 mW      8.66%          Top run 24 and tile run 6
 =============== ============ ============== ===============================
 
 Every tile copy is counted with ``u_tile0``'s activity, so the figures do not

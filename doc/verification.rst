@@ -560,8 +560,8 @@ are listed below.
        Liberty and the project's clock-gate model, a pattern shifted into
        each of the 20 chains comes out after the chain's length, inverted
        where the chain inverts.
-     - Passed at the tile (run 5) and the top (run 19: 20 chains, 29,913
-       flops, on signoff's final netlists)
+     - Passed at the tile (runs 5 and 6) and the top (runs 19 and 24: 20
+       chains, on signoff's final netlists)
    * - Four-state reset
      - A short Icarus run of the final netlist from an unknown state. After
        both resets at their minimum lengths, no control output
@@ -577,8 +577,9 @@ are listed below.
        count from the register nearest the mean arrival of the top's own
        registers, as in the top's sign-off, where the tiles are blocks.
        This covers DR-12.
-     - Failed (top run 19): hold -84.1 ps at SS and -35.6 ps at FF in
-       func, setup -47.7 ps at SS, interface skew -49.5 to +72.5 ps at FF
+     - Failed (top run 24): setup +3.6 ps at SS and hold met at SS and TT,
+       but hold -4.7 ps at FF at ``u_bank2.u_ram/wd_in[22]`` and the inputs'
+       hold-side skew +15.1 to +113.3 ps at FF against +6.6 ps
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
@@ -593,25 +594,26 @@ are listed below.
    * - SLVT share
      - SLVT cells over all placed cells of the final netlists of both
        levels, each tile copy counted, at most 32%.
-     - Passed: 12.68% of 206,619 cells (top run 19 with eight copies of
-       tile run 5)
+     - Passed: 12.54% of 209,259 cells (top run 24 with eight copies of
+       tile run 6)
    * - Power ratios
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
        idle at most 15% and quarter rate at most 40% of full rate.
-     - Passed: tile (run 5) idle 4.21%, quarter 27.21%; top with eight
-       tiles (run 19) idle 8.60%, quarter 30.49% of 42.18 mW
+     - Passed: tile (runs 5 and 6) idle 4.21%, quarter 27.21%; top with
+       eight tiles (run 24) idle 8.66%, quarter 30.54% of 42.23 mW
    * - IR drop per rail
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each
        level to its own share, 2.0% at the top and 1.0% in a tile.
      - Passed by signoff ir: tile 0.270% with the top's via field (tile
-       run 5, sign-off of this session), top 0.92% (run 19); 1.19% in all
+       runs 5 and 6), top 1.03% (run 24); 1.30% in all
    * - Clock-path slew
      - The constraints set no slew limit of their own on clock paths.
        ``signoff``'s clocks check holds every clock pin to 60 ps at TT, so
        no project script repeats it.
-     - Not written; signoff fails top run 19 at 93.0 ps (signoff/pending)
+     - Not written; signoff's clocks check passes top run 24 (worst
+       58.1 ps at TT)
 
 6 Flow runs
 ================================================================================
