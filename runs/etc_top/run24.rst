@@ -137,8 +137,8 @@ It made 21 swaps to SLVT on four paths, 18 of them hold cells.
 The first sign-off of ``eco_vt`` (``signoff run ... --record``) read
 ``SIGNOFF FAIL``: 28 checks pass and ``slack`` fails on one endpoint at FF.
 Its figures are ``runs/signoff.csv``'s. The pending rows for that miss were
-added while it ran; the second run, with them, reads RUN24_OPEN_VERDICT
-(``run24_signoff.txt``).
+added while it ran; the second run, with them, reads ``SIGNOFF OPEN``: 29 checks
+pass, ``record`` among them, and ``slack`` is open (``run24_signoff.txt``).
 
 =================================== ==================== ====================
 Figure                              Top run 22           Top run 24 (eco_vt)
@@ -188,7 +188,10 @@ of the mean); the cause of run 24's choice is not found.
 
 - ``etc_tile``: SIGNOFF PASS, 28 checks, ``lock`` included
   (``build/signoff-release/etc_tile``).
-- ``etc_top``: RUN24_RELEASE_TOP (``build/signoff-release/etc_top``).
+- ``etc_top``: SIGNOFF FAIL, 29 checks pass and ``slack`` fails on the
+  pending hold miss (``build/signoff-release/etc_top``).
+
+Both verdicts are in ``run24_release.txt``.
 
 7 Open
 ================================================================================

@@ -30,10 +30,10 @@ recorded figure.
 | Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.03% (7.23 mV), worst rail; 1.30% or less with the tile's 0.27% added | tile run 6, top run 24 (sign-off) |
 | Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.66% (3.66 of 42.23 mW, top cells and eight tiles) | tile run 6, top run 24, `make power-ratio` |
 | Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.54% (12.90 of 42.23 mW) | tile run 6, top run 24, `make power-ratio` |
-| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.22% (sign-off, routed) | tile run 6, top run 24 |
+| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.22% (sign-off, routed, with 5,150 hold cells) | tile run 6, top run 24 |
 | Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 6, top run 24 (sign-off `goals`) |
 | Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 26,739 placed (5,150 hold cells); 209,259 placed in all levels, 184,294 by `signoff`'s count | tile run 6, top run 24 (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS | RUN24_VERDICT | tile run 6, top run 24 |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS | SIGNOFF OPEN: 29 checks pass, `slack` open (one hold endpoint at FF, `signoff/pending`); `--release` FAIL on the same item | tile run 6, top run 24 |
 
 ## Build and test
 
@@ -116,9 +116,11 @@ RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
 changed `rtl/`. A later RTL change cites a report, a review finding or a
 failing test. No RTL changed in this milestone.
 
-Release 1.0 is commit RUN24_RELEASE_COMMIT. `signoff run --release` gives
-SIGNOFF PASS at `etc_tile` and RUN24_RELEASE_TOP at `etc_top`
-(`runs/etc_top/run24.rst`, section 6).
+Release 1.0 is commit befe1b2, whose files built tile run 6 and top run 24;
+later commits add only records and documents. It is not signed off at
+`etc_top`. `signoff run --release` gives SIGNOFF PASS at `etc_tile` and
+SIGNOFF FAIL at `etc_top`, on the pending hold miss alone
+(`runs/etc_top/run24.rst`, section 6; `runs/etc_top/run24_release.txt`).
 
 Closed:
 - Specification (with floorplan and clocking), interface, integration notes,
@@ -134,7 +136,7 @@ Closed:
 - `make signoff` builds both levels from a clean checkout (tile run 6, top
   run 24) and records `runs/signoff.csv`.
 - `etc_top` routed to GDS with the tile's layout merged, judged by `signoff`
-  in both modes (top run 24, variant `eco_vt`): 28 checks pass, among them
+  in both modes (top run 24, variant `eco_vt`): 29 checks pass, among them
   DRC, LVS, routing, equivalence, RTL match, structure, crossings,
   gate-level simulation, power, IR drop, `clocks` (clock-pin slew and port
   skew) and goals. Setup is met at every corner; hold is met at SS and TT.
