@@ -48,8 +48,7 @@ bench, mutants, coverage) in one run, takes the tile through global
 placement with its early sign-off, floorplan check and the check's
 self-test, writes the placed tile's abstract, and synthesizes the top for
 its early sign-off. It ends with a line `ci: N passed, N failed`, and took
-22 minutes on a fresh clone at commit d9976e9, with place-and-route runs
-beside it.
+21 minutes on a fresh clone at commit 86139de, with sign-off runs beside it.
 
 Every result rebuilds from a clean checkout with one command:
 
