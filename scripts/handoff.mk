@@ -54,7 +54,7 @@ handoff_jobs = $(handoff_make) -k -j$(HANDOFF_THREADS) --output-sync=target
 
 .PHONY: handoff handoff-views handoff-abstract handoff-check handoff-check-all handoff-check-lef-lib \
         handoff-check-gds handoff-check-timing handoff-selftest handoff-selftest-lef \
-        handoff-selftest-liberty handoff-selftest-gds handoff-selftest-timing
+        handoff-selftest-liberty handoff-selftest-supply handoff-selftest-gds handoff-selftest-timing
 
 handoff:
 	$(handoff_make) handoff-views
@@ -144,7 +144,7 @@ handoff_expect_fail = \
 handoff_links = rm -rf $(1) && mkdir -p $(1) && \
   for view in $(2); do ln -s $(HANDOFF_ROOT)/$$view $(1)/$$view || exit 1; done
 
-handoff-selftest: handoff-selftest-lef handoff-selftest-liberty handoff-selftest-gds handoff-selftest-timing
+handoff-selftest: handoff-selftest-lef handoff-selftest-liberty handoff-selftest-supply handoff-selftest-gds handoff-selftest-timing
 
 # The LEF without the pin apb_pslverr
 handoff-selftest-lef:
@@ -163,6 +163,19 @@ handoff-selftest-liberty:
 	    HANDOFF_VIEWS=$(HANDOFF_SELFTEST)/liberty HANDOFF_CHECK_OUT=$(HANDOFF_SELFTEST)/liberty,\
 	  $(HANDOFF_SELFTEST)/liberty/lef_lib.txt,handoff_lef_lib,a slow Liberty without the pin apb_pslverr,\
 	  ^FAIL Liberty SS lacks apb_pslverr)
+
+# The slow Liberty with the supply VDD as a plain input, as write_timing_model
+# gives it
+handoff-selftest-supply:
+	@$(call handoff_links,$(HANDOFF_SELFTEST)/supply,etc_top.v etc_top.lef etc_top_TT.lib etc_top_FF.lib)
+	@sed -e '/pg_pin("VDD")/,/}/{s/pg_pin("VDD")/pin("VDD")/;s/voltage_name : VDD;/direction : input;/;s/pg_type : primary_power;/capacitance : 0.0000;/}' \
+	  $(HANDOFF_ROOT)/etc_top_SS.lib >$(HANDOFF_SELFTEST)/supply/etc_top_SS.lib
+	@grep -q 'pin("VDD")' $(HANDOFF_SELFTEST)/supply/etc_top_SS.lib \
+	  || { echo "SELFTEST FAIL no pg_pin VDD in $(HANDOFF_ROOT)/etc_top_SS.lib"; exit 1; }
+	@$(call handoff_expect_fail,$(call handoff_run,scripts/handoff_lef_lib.tcl,selftest_supply) \
+	    HANDOFF_VIEWS=$(HANDOFF_SELFTEST)/supply HANDOFF_CHECK_OUT=$(HANDOFF_SELFTEST)/supply,\
+	  $(HANDOFF_SELFTEST)/supply/lef_lib.txt,handoff_lef_lib,a slow Liberty with VDD as a plain input,\
+	  ^FAIL Liberty SS has no pg_pin VDD)
 
 # The GDS without the tile's cell
 handoff-selftest-gds: $(HANDOFF_CHECK)/etc_top.facts $(HANDOFF_CHECK)/etc_tile.facts

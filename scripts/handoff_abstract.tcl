@@ -64,8 +64,46 @@ if {$driven > 0} {
 # -----------------------------------------------------------------------------
 # The model holds the block's own insertion delay, not a source latency.
 set_clock_latency -source 0 [all_clocks]
-write_timing_model -library_name ${design}_$corner $out/${design}_$corner.lib
-puts "written $out/${design}_$corner.lib"
+set lib_file $out/${design}_$corner.lib
+write_timing_model -library_name ${design}_$corner $lib_file
+
+# write_timing_model gives the block's supply ports as plain inputs. Each
+# becomes a pg_pin of its LEF use (POWER or GROUND), and the library gains
+# a voltage_map at its nominal voltage, so that the view's ports match the
+# LEF's pins by use.
+set supplies {}
+foreach bterm [[ord::get_db_block] getBTerms] {
+  set use [$bterm getSigType]
+  if {$use in {POWER GROUND}} {
+    dict set supplies [$bterm getName] $use
+  }
+}
+if {![dict size $supplies]} {
+  stop "the database has no supply port"
+}
+set channel [open $lib_file]
+set text [read $channel]
+close $channel
+if {![regexp {\n  nom_voltage\s*:\s*([0-9.]+);\n} $text -> voltage]} {
+  stop "$lib_file has no nom_voltage"
+}
+set maps ""
+dict for {name use} $supplies {
+  set pattern "\n( *)pin\\(\"$name\"\\) \\{\n *direction : input;\n *capacitance : \[0-9.\]+;\n *\\}"
+  if {![regexp -indices $pattern $text whole indent]} {
+    stop "$lib_file has no input pin $name to make a pg_pin"
+  }
+  set pad [string range $text {*}$indent]
+  set type [expr {$use eq "POWER" ? "primary_power" : "primary_ground"}]
+  set group "\n${pad}pg_pin(\"$name\") {\n${pad}  voltage_name : $name;\n${pad}  pg_type : $type;\n${pad}}"
+  set text [string replace $text [lindex $whole 0] [lindex $whole 1] $group]
+  append maps "  voltage_map ($name, [expr {$use eq "POWER" ? $voltage : "0.0"}]);\n"
+}
+regsub {(\n  nom_voltage\s*:\s*[0-9.]+;\n)} $text "\\1$maps" text
+set channel [open $lib_file w]
+puts -nonewline $channel $text
+close $channel
+puts "written $lib_file, supplies [dict keys $supplies] as pg_pin"
 
 if {$::env(HANDOFF_LEF) ne ""} {
   write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)

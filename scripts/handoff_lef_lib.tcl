@@ -66,9 +66,11 @@ if {$master eq "NULL"} {
   stop "$lef holds no macro $design"
 }
 set lef_pins {}
+set lef_supplies {}
 set pin_layers {}
 foreach mterm [$master getMTerms] {
   if {[$mterm getSigType] in {POWER GROUND}} {
+    dict set lef_supplies [$mterm getName] [string tolower [$mterm getSigType]]
     continue
   }
   lappend lef_pins [$mterm getName]
@@ -101,6 +103,10 @@ say "LEF $lef: macro $design, class [$master getType],\
   [expr {double([$master getWidth]) / $micron}] x [expr {double([$master getHeight]) / $micron}] um,\
   [llength $lef_pins] signal pins"
 say "  signal pins by layer: $pin_layers"
+say "  supply pins: $lef_supplies"
+if {![dict size $lef_supplies]} {
+  fault "LEF: macro $design has no supply pin"
+}
 say "  obstructions by layer: $obstructions"
 
 # Ports of the module in the netlist view, from its declarations
@@ -150,10 +156,14 @@ proc liberty_view {corner} {
   }
   set ports {}
   set directions {}
+  set supplies {}
   set iterator [$cell liberty_port_iterator]
   while {[$iterator has_next]} {
     set port [$iterator next]
-    if {[$port is_bus]} {
+    set direction [sta::liberty_port_direction $port]
+    if {$direction in {power ground}} {
+      dict set supplies [$port name] $direction
+    } elseif {[$port is_bus]} {
       set members [$port member_iterator]
       while {[$members has_next]} {
         set member [$members next]
@@ -172,7 +182,7 @@ proc liberty_view {corner} {
     set from [$arc_set from]
     lappend arcs [list [expr {$from eq "NULL" ? "-" : [$from name]}] [[$arc_set to] name] [$arc_set role]]
   }
-  return [list $ports $directions [lsort -unique $arcs]]
+  return [list $ports $directions [lsort -unique $arcs] $supplies]
 }
 
 proc compare {what names reference reference_name} {
@@ -195,10 +205,25 @@ compare "netlist $design" $netlist_ports $lef_pins "the LEF macro"
 # Arcs of each corner
 # -----------------------------------------------------------------------------
 foreach corner $corners {
-  lassign [liberty_view $corner] ports directions arcs
+  lassign [liberty_view $corner] ports directions arcs supplies
   set arcs_of($corner) $arcs
-  say "Liberty $liberty($corner): cell $design, [llength $ports] ports, [llength $arcs] arc sets"
+  say "Liberty $liberty($corner): cell $design, [llength $ports] signal ports, [llength $arcs] arc sets,\
+    supplies $supplies"
   compare "Liberty $corner" $ports $lef_pins "the LEF macro"
+  # Supplies are pg_pins of the LEF pins' use: a supply given as a signal
+  # port is a fault of its own as well as a count mismatch above.
+  dict for {name use} $lef_supplies {
+    if {![dict exists $supplies $name]} {
+      fault "Liberty $corner has no pg_pin $name, a $use pin of the LEF macro"
+    } elseif {[dict get $supplies $name] ne $use} {
+      fault "Liberty $corner gives $name as [dict get $supplies $name], the LEF macro as $use"
+    }
+  }
+  dict for {name use} $supplies {
+    if {![dict exists $lef_supplies $name]} {
+      fault "Liberty $corner has pg_pin $name, which the LEF macro lacks"
+    }
+  }
 
   set roles {}
   foreach arc $arcs {

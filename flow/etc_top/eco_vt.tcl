@@ -115,11 +115,20 @@ for {set eco_round 1} {$eco_round <= 10} {incr eco_round} {
         }
       }
       if {$eco_clock} continue
+      # Hold cells keep their Vt: they exist for their delay, and hold is
+      # checked here at SS alone. Run 24's stage swapped 18 of them to SLVT
+      # and took the last 4.7 ps of hold at FF into u_bank2.
+      if {[regexp {^(hold|eco_hold)} $inst_name] || [string match HB* [[$db_inst getMaster] getName]]} continue
       set twin [eco_vt_twin [$db_inst getMaster]]
       if {$twin eq "" || $twin eq "NULL"} continue
       set old [$db_inst getMaster]
       replace_cell [get_cells $inst_name] [$twin getName]
-      if {[sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
+      # Hold through the cell keeps ECO_VT_HOLD_MARGIN ps at SS, as room for
+      # FF, which this session does not load; and no hold check anywhere fails.
+      set eco_outputs [get_pins -of_objects [get_cells $inst_name] -filter "direction == output"]
+      set eco_close [find_timing_paths -path_delay min -through $eco_outputs \
+        -slack_max $::env(ECO_VT_HOLD_MARGIN) -group_path_count 1]
+      if {[llength $eco_close] || [sta::time_sta_ui [sta::worst_slack_cmd min]] < 0} {
         replace_cell [get_cells $inst_name] [$old getName]
         continue
       }

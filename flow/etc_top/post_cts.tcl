@@ -162,6 +162,7 @@ proc clock_center {iterm} {
 # these names as globals.
 global clock_block clock_dbu clock_tap_master clock_chains clock_root clock_split_net
 global clock_delay_master clock_delay_count clock_delay_load
+global clock_first_at clock_min_taps
 set clock_block      [ord::get_db_block]
 set clock_dbu        [$clock_block getDbUnitsPerMicron]
 # Taps use the delay line's cell, so that both sides of the split scale
@@ -169,6 +170,10 @@ set clock_dbu        [$clock_block getDbUnitsPerMicron]
 # to 100 ps late at SS against the BUFx8 delay line.
 set clock_tap_master [[ord::get_db] findMaster BUFx8_ASAP7_75t_R]
 set clock_chains     {}
+# Per chain stem: where its first tap stands, if not at the pin, and the
+# fewest taps that tuning may leave
+set clock_first_at   [dict create]
+set clock_min_taps   [dict create]
 
 proc clock_place {inst x y} {
   $inst setLocation [expr {round($x * $::clock_dbu)}] [expr {round($y * $::clock_dbu)}]
@@ -184,7 +189,11 @@ proc clock_chain_build {stem source iterm x y taps} {
   set net $source
   for {set tap 0} {$tap < $taps} {incr tap} {
     set buffer [odb::dbInst_create $::clock_block $::clock_tap_master ${stem}_$tap]
-    clock_place $buffer $x $y
+    if {$tap == 0 && [dict exists $::clock_first_at $stem]} {
+      clock_place $buffer {*}[dict get $::clock_first_at $stem]
+    } else {
+      clock_place $buffer $x $y
+    }
     [$buffer findITerm A] connect $net
     set net [odb::dbNet_create $::clock_block ${stem}_net_$tap]
     $net setSigType CLOCK
@@ -245,7 +254,8 @@ proc clock_tune {entries steps rounds} {
       set pin    [clock_arrival_ps [clock_chain_pin $chain] $corner]
       set step   [dict get $steps $corner]
       set add    [expr {round(($target - $pin) / $step)}]
-      set new    [expr {max(0, min(16, $taps + $add))}]
+      set least  [expr {[dict exists $::clock_min_taps $stem] ? [dict get $::clock_min_taps $stem] : 0}]
+      set new    [expr {max($least, min(16, $taps + $add))}]
       if {$new != $taps} {
         clock_chain_remove $chain
         lset ::clock_chains $index [clock_chain_build $stem $source $iterm $x $y $new]
@@ -284,6 +294,14 @@ set clock_load  10.0
 # A node that the estimate puts late is taken only where no other is in
 # reach: the rounds below can add taps but not take a late node back, and a
 # late bank clock costs hold buffers on every write input.
+#
+# Every bank chain has at least one tap, and its first tap stands at the
+# node: the tree's net then carries one buffer input, not the wire to the
+# bank. Run 24 hung u_bank1 and u_bank2 straight on the upper tree net
+# clknet_2_0_0_clk_core_regs with no tap; that net took 114 fF, its slew
+# reached 544 ps and both banks came 123 and 136 ps after their targets at
+# SS (run24_clock_macros.txt), which cost hold buffers on every write input
+# and left the one hold miss of run 24 at FF.
 set clock_wire  0.5
 set clock_entries {}
 set clock_macros_kept {}
@@ -318,20 +336,22 @@ foreach entry $::clock_macros {
     set distance [expr {abs($x - $px) + abs($y - $py)}]
     if {$distance > $::env(TOP_CLOCK_REACH)} continue
     set wire  [expr {$clock_load + $clock_wire * $distance}]
-    set taps  [expr {max(0, min(8, round(($target - $arrival - $wire) / $clock_stage)))}]
+    set taps  [expr {max(1, min(8, round(($target - $arrival - $wire) / $clock_stage)))}]
     set error [expr {$arrival + $wire + $taps * $clock_stage - $target}]
     set cost  [expr {($error > 0 ? 1000.0 + $error : -$error) + 0.2 * $distance + 2 * $taps}]
     if {$cost < $best_cost} {
-      set best [list $output $taps]
+      set best [list $output $taps $x $y]
       set best_cost $cost
     }
   }
   if {$best eq ""} {
     utl::error FLW 776 "post_cts: no ungated tree buffer within $::env(TOP_CLOCK_REACH) um of $inst_name"
   }
-  lassign $best output taps
-  lappend clock_chains [clock_chain_build "clock_tap_[string map {. _} $inst_name]" \
-    [$output getNet] $iterm $px $py $taps]
+  lassign $best output taps nx ny
+  set stem "clock_tap_[string map {. _} $inst_name]"
+  dict set clock_first_at $stem [list $nx $ny]
+  dict set clock_min_taps $stem 1
+  lappend clock_chains [clock_chain_build $stem [$output getNet] $iterm $px $py $taps]
   lappend clock_entries [list [expr {[llength $clock_chains] - 1}] slow $target_script]
 }
 

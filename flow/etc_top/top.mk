@@ -79,6 +79,7 @@ top-eco-stage:
 ECO_VT_SOURCE   ?= eco
 ECO_VT_VARIANT  ?= eco_vt
 ECO_VT_MARGIN   ?= 5
+ECO_VT_HOLD_MARGIN ?= 20
 ECO_VT_FROM     := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_SOURCE)
 ECO_VT_TO       := $(TOP_WORK)/results/asap7/etc_top/$(ECO_VT_VARIANT)
 
@@ -90,6 +91,6 @@ top-eco-vt:
 
 top-eco-vt-stage:
 	$(call flow_run,etc_top,flow/etc_top/eco_vt.tcl,eco_vt) \
-	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) CORNERS=slow
+	  ECO_PARASITICS=$(ECO_PARASITICS) ECO_VT_MARGIN=$(ECO_VT_MARGIN) ECO_VT_HOLD_MARGIN=$(ECO_VT_HOLD_MARGIN) CORNERS=slow
 	cp $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_1_fill.sdc $(TOP_WORK)/results/asap7/etc_top/$(FLOW_VARIANT)/6_final.sdc
 	$(call flow_orfs,etc_top) do-6_report do-gds
