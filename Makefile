@@ -6,6 +6,8 @@ SHELL    := /bin/bash
 PYTHON   ?= python3
 SIGNOFF  ?= signoff
 JOBS     ?= 8
+# The tile's sign-off shares the machine with the top's flow (8 threads)
+TILE_JOBS ?= 6
 export TMPDIR := /tmp
 
 .PHONY: all ci model-test vectors vectors-check tile-test bench mutants coverage early clean
@@ -104,21 +106,30 @@ SIGNOFF_RECORD ?=
 TOP_PARASITICS := build/signoff-only/etc_top-parasitics
 TOP_ECO_PARASITICS := build/signoff-only/etc_top-eco-parasitics
 
-.PHONY: signoff signoff-tile signoff-top signoff-record measurements
-signoff: signoff-tile signoff-top measurements
+# The tile's sign-off runs beside the top's flow, which needs only the
+# tile's views: signoff runs them as two jobs, and the measurements wait for
+# both. Each recipe's own makes run one job at a time.
+.PHONY: signoff signoff-run signoff-tile signoff-tile-views signoff-top signoff-record measurements
+signoff:
+	$(MAKE) -j2 signoff-run
 
-signoff-tile:
-	$(MAKE) flow-etc_tile-finish
-	$(MAKE) flow-etc_tile-abstract ABSTRACT_SOURCE=6_final
-	$(SIGNOFF) run signoff/etc_tile.toml -j $(JOBS) $(SIGNOFF_RECORD)
+signoff-run: signoff-tile signoff-top
+	$(MAKE) measurements
 
-signoff-top:
-	$(MAKE) flow-etc_top-finish
-	$(MAKE) bumps-check
+signoff-tile-views:
+	$(MAKE) -j1 flow-etc_tile-finish
+	$(MAKE) -j1 flow-etc_tile-abstract ABSTRACT_SOURCE=6_final
+
+signoff-tile: signoff-tile-views
+	$(SIGNOFF) run signoff/etc_tile.toml -j $(TILE_JOBS) $(SIGNOFF_RECORD)
+
+signoff-top: signoff-tile-views
+	$(MAKE) -j1 flow-etc_top-finish
+	$(MAKE) -j1 bumps-check
 	$(SIGNOFF) run signoff/etc_top.toml --only parasitics -D variant=base --out $(TOP_PARASITICS) -j $(JOBS)
-	$(MAKE) top-eco ECO_SOURCE=base ECO_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(TOP_PARASITICS)/parasitics
+	$(MAKE) -j1 top-eco ECO_SOURCE=base ECO_VARIANT=eco ECO_PARASITICS=$(CURDIR)/$(TOP_PARASITICS)/parasitics
 	$(SIGNOFF) run signoff/etc_top.toml --only parasitics -D variant=eco --out $(TOP_ECO_PARASITICS) -j $(JOBS)
-	$(MAKE) top-eco-vt ECO_VT_SOURCE=eco ECO_VT_VARIANT=eco_vt ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics
+	$(MAKE) -j1 top-eco-vt ECO_VT_SOURCE=eco ECO_VT_VARIANT=eco_vt ECO_PARASITICS=$(CURDIR)/$(TOP_ECO_PARASITICS)/parasitics
 	$(SIGNOFF) run signoff/etc_top.toml -D variant=eco_vt -j $(JOBS) $(SIGNOFF_RECORD)
 
 # Each measurement runs even when one before it fails (-k); make still ends
