@@ -1302,8 +1302,17 @@ cells. Its target at the slow corner is the mean arrival of the flops that
 drive the bank's inputs, less 25 ps (``TOP_BANK_LEAD``), because the banks'
 inputs need about 50 ps of hold. The chain starts at the ungated tree buffer
 within 160 um whose estimated arrival, with 0.5 ps a um of wire, lies nearest
-the target without passing it. The banks' view is typical only, so bank
-arrivals and bank paths are estimates.
+the target without passing it. Every chain has at least one cell, and its
+first cell stands at that tree buffer, so that the tree's net carries one
+buffer input and not the wire to the bank. In top run 24 the chains had no
+such floor: ``u_bank1`` and ``u_bank2`` hung straight on the upper tree net
+``clknet_2_0_0_clk_core_regs``, which then carried 114 fF with a 544 ps
+slew, and the two banks came 123 and 136 ps after their targets at SS. Hold
+repair at the tree step then faced -58.3 ns of hold TNS, mostly on the
+banks' write data. The same placement with the floor (trial variant r25a,
+from top run 24's placed database) put the banks -8 to +35 ps from their
+targets and left -20.4 ns of hold TNS at the tree step. The banks' view is
+typical only, so bank arrivals and bank paths are estimates.
 
 11.5 Interface budget
 --------------------------------------------------------------------------------
