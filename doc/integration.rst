@@ -9,10 +9,11 @@ die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
 Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
 specification, section Floorplan.
 
-``etc_tile`` is signed off (tile runs 5 and 6). ``etc_top`` is not signed
-off: top run 24 misses hold by 4.7 ps at FF at one bank write-data pin,
-which stands in ``signoff/pending`` (section 9). Every other sign-off check
-of top run 24 passes.
+``etc_tile`` and ``etc_top`` are signed off (tile run 7 and top run 25,
+one ``make signoff-record`` from a clean checkout). Flat timing of both
+levels, one of the project's own measurements, fails on the interface skew
+against the tile's port budgets and on a 0.03 ps hold miss at one port
+path (section 9).
 
 1 Instantiation
 ================================================================================
@@ -109,8 +110,9 @@ North   ``scan_in[19]``, ``scan_out[19]``  ``pclk``     shift    2.0 ns
 The budgets count from the clock at the block's registers, taken at the
 register whose arrival lies nearest the mean. The chip's registers on these
 interfaces must therefore see the clock at the same time as the block's own.
-In top run 19 the mean register arrival of ``clk_core`` is 849.5 ps at SS and
-465.7 ps at FF, and that of ``pclk`` 206.0 ps at SS and 103.3 ps at FF. The
+In top run 25 the mean register arrival of ``clk_core`` is 746.9 ps at SS and
+413.1 ps at FF, and that of ``pclk`` 197.8 ps at SS and 99.4 ps at FF
+(sign-off's ``clocks`` figures). The
 scan data ports are not timed for setup in ``func``.
 
 5 Pins
@@ -156,18 +158,18 @@ below.
 ======================== ====== ============ ============ =========================
 Level                    Share  VDD          VSS          Run
 ======================== ====== ============ ============ =========================
-``etc_top``, measured to 2.0%   0.82%        0.92%        Top run 19, sign-off.
+``etc_top``, measured to 2.0%   1.02%        1.01%        Top run 25, sign-off.
 the tiles' pins                                           Estimate.
 ``etc_tile``             1.0%   0.23%        0.27%        Tile run 5, fed at the
                                                           top's M7 landings
-Both                     3%     1.05%        1.19%
+Both                     3%     1.25%        1.28%
 ======================== ====== ============ ============ =========================
 
 The top's figures rest on the tile's abstract, each tile drawing its own
 run's 4.941 mW at its pins, and on the banks' typical-only view, each bank
 drawing 3.04 mW plus the 2.5 mW that the analysis assumes for an SRAM. The
-block draws 64.33 mW in the testbench's workload at TT on that basis (top run
-19, estimate).
+block draws 64.38 mW in the testbench's workload at TT on that basis (top run
+25, estimate).
 
 7 Delivered views
 ================================================================================
@@ -189,9 +191,8 @@ views, and what each leaves out, are listed below.
        empty cells.
    * - LEF
      - The block's outline, pins and obstructions
-     - On top run 24 the macro has no ``VDD`` and ``VSS`` pins, which the
-       Liberty carries as ports; ``make handoff``'s LEF and Liberty check
-       fails on it (section 9).
+     - Power straps inside the block are obstructions; ``VDD`` and ``VSS``
+       are pins of use POWER and GROUND.
    * - Liberty
      - The block at SS, TT and FF
      - Interface arcs only, with no path between the block's own
@@ -240,29 +241,23 @@ held high (``make checks``). Capture is not a timed mode.
 9 Open items
 ================================================================================
 
-The open items stand as follows, at top run 24 (the build of
-``make signoff-record`` from a clean checkout, ``runs/etc_top/run24.rst``).
+The open items stand as follows, at top run 25 (the build of
+``make signoff-record`` from a clean checkout, ``runs/etc_top/run25.rst``).
 
-* Hold at FF (``signoff/pending``): -4.7 ps from
-  ``u_stager.g_pins[2].wdata[22]`` to ``u_bank2.u_ram/wd_in[22]``, an
-  estimate on the typical-only bank view. Setup is met at every corner
-  (+5.3 ps at SS), and hold at SS and TT.
-* Bank clocks: ``u_bank1`` and ``u_bank2`` hang on one register-tree buffer
-  without a tap, and their clocks arrive 194 and 186 ps after the register
-  mean at SS. Run 24 carries 5,150 hold cells against run 22's 1,957;
-  how many sit on the banks' write inputs was not counted. The banks are
-  inside the block, so their clocks do not change its port timing.
 * Interface skew between the top and the tiles, taken with each check's
   derates, is beyond the tile's port budgets at every corner (the
   Sarcolite-ETC specification, section 11.5; design review C-1, C-2, C-9):
-  +15.1 to +113.3 ps on the hold side at FF against +6.6 ps. Flat timing
-  of both levels meets setup (+3.6 ps at SS) and hold at SS and TT, and
-  reads the bank pin's hold miss at FF. The tile's input budgets must
+  +50.6 to +113.8 ps on the hold side at FF against +6.6 ps, and up to
+  +203.8 ps on the outputs' setup side at SS against +118 ps. Sign-off,
+  which times the tiles by their views, passes; flat timing meets setup
+  (+4.6 ps at SS) and fails on the skew. The tile's port budgets must
   change before the interface skew check can pass.
+* Flat hold reads -0.03 ps in mode shift at FF at ``u_outq.count_q[4]``,
+  from the port ``m_blk_ready``, where sign-off reads +1.3 ps. The two
+  count the port budgets from slightly different clock means.
+* Clock-pin slew at TT is 59.4 ps against 60 ps inside the top.
 * Five mutant survivors are caught only by the tile harness, which
   ``signoff`` does not run (the Sarcolite-ETC verification plan,
   section 4.1).
-* ``make handoff`` on top run 24 writes every view; its GDS and timing
-  checks pass, and its LEF and Liberty check fails: the LEF macro lacks the
-  ``VDD`` and ``VSS`` pins that the Liberty carries (371 against 373 ports).
-* Release 1.0 is made from top run 24 and is not signed off at the top.
+* The banks' timing rests on their typical-only view with a 10% derate:
+  bank-path figures are estimates.

@@ -770,9 +770,9 @@ given below.
 =============== ============ ============== ===============================
 Run             Power        Share of full  Run
 =============== ============ ============== ===============================
-Full rate       42.23 mW     100%           Top run 24 and tile run 6
-Quarter rate    12.90 mW     30.54%         Top run 24 and tile run 6
-Idle            3.66 mW      8.66%          Top run 24 and tile run 6
+Full rate       42.23 mW     100%           Top run 25 and tile run 7
+Quarter rate    12.92 mW     30.58%         Top run 25 and tile run 7
+Idle            3.68 mW      8.72%          Top run 25 and tile run 7
 =============== ============ ============== ===============================
 
 Every tile copy is counted with ``u_tile0``'s activity, so the figures do not

@@ -577,9 +577,10 @@ are listed below.
        count from the register nearest the mean arrival of the top's own
        registers, as in the top's sign-off, where the tiles are blocks.
        This covers DR-12.
-     - Failed (top run 24): setup +3.6 ps at SS and hold met at SS and TT,
-       but hold -4.7 ps at FF at ``u_bank2.u_ram/wd_in[22]`` and the inputs'
-       hold-side skew +15.1 to +113.3 ps at FF against +6.6 ps
+     - Failed (top run 25): setup +4.6 ps at SS and hold met in func at
+       every corner, but hold -0.03 ps in shift at FF at
+       ``u_outq.count_q[4]`` (sign-off: +1.3 ps), and the inputs' hold-side
+       skew +50.6 to +113.8 ps at FF against +6.6 ps
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
@@ -594,26 +595,26 @@ are listed below.
    * - SLVT share
      - SLVT cells over all placed cells of the final netlists of both
        levels, each tile copy counted, at most 32%.
-     - Passed: 12.54% of 209,259 cells (top run 24 with eight copies of
-       tile run 6)
+     - Passed: 12.68% of 206,684 cells (top run 25 with eight copies of
+       tile run 7)
    * - Power ratios
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
        idle at most 15% and quarter rate at most 40% of full rate.
-     - Passed: tile (runs 5 and 6) idle 4.21%, quarter 27.21%; top with
-       eight tiles (run 24) idle 8.66%, quarter 30.54% of 42.23 mW
+     - Passed: tile (runs 5 to 7) idle 4.21%, quarter 27.21%; top with
+       eight tiles (run 25) idle 8.72%, quarter 30.58% of 42.23 mW
    * - IR drop per rail
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each
        level to its own share, 2.0% at the top and 1.0% in a tile.
      - Passed by signoff ir: tile 0.270% with the top's via field (tile
-       runs 5 and 6), top 1.03% (run 24); 1.30% in all
+       runs 5 to 7), top 1.02% (run 25); 1.29% in all
    * - Clock-path slew
      - The constraints set no slew limit of their own on clock paths.
        ``signoff``'s clocks check holds every clock pin to 60 ps at TT, so
        no project script repeats it.
-     - Not written; signoff's clocks check passes top run 24 (worst
-       58.1 ps at TT)
+     - Not written; signoff's clocks check passes top run 25 (worst
+       59.4 ps at TT)
 
 6 Flow runs
 ================================================================================

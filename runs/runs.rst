@@ -14,6 +14,7 @@ tile    3    global route    +0.8 ps    0           +10.0 ps  0        n/a   67.
 tile    4    sign-off        +22.7 ps   0           +0.2 ps   0        0     64.7%        5,097.9 um2
 tile    5    sign-off (PASS) +14.3 ps   0           +7.1 ps   0        0     64.2%        5,097.9 um2
 tile    6    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.2%        5,097.9 um2
+tile    7    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.2%        5,097.9 um2
 top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
 top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
@@ -25,10 +26,18 @@ top     23   global route    -94.0 ps   -1,757.6 ps +10.1 ps  0        n/a   n/a
 top     24   global route    -34.5 ps   -131.4 ps   +9.6 ps   0        n/a   n/a          93,160.6 um2
 top     24   sign-off eco    -1.5 ps    -1.8 ps     met       0        0     n/a          93,160.6 um2
 top     24   sign-off eco_vt +5.3 ps    0           -4.7 ps   0        0     57.2%        93,160.6 um2
+top     25   global route    -11.3 ps   -11.3 ps    +8.4 ps   0        n/a   57%          93,160.6 um2
+top     25   sign-off base   -33.6 ps   -33.6 ps    -7.8 ps   0        n/a   n/a          93,160.6 um2
+top     25   sign-off (PASS) +6.1 ps    0           +1.3 ps   0        0     57.0%        93,160.6 um2
 ======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
 
-Tile run 6 and top run 24 are the build of ``make signoff-record`` from a
-clean checkout, described in ``runs/etc_top/run24.rst``. Tile run 6 equals
+Tile run 7 and top run 25 are the build of record: one ``make
+signoff-record`` from a clean checkout, unchanged while it ran, described in
+``runs/etc_top/run25.rst``. Top run 25's ``base`` row is
+``signoff --only parasitics,slack,clocks`` on its routed database before the
+ECO (trial variant r25a, equal to it); its PASS row is variant ``eco_vt``,
+the design of record. Tile run 6 and top run 24 are the build of ``make
+signoff-record`` described in ``runs/etc_top/run24.rst``. Tile run 6 equals
 tile run 5 in every recorded figure. Top run 24's ``eco`` row is the ECO
 stage's result, whose sign-off was stopped after ``slack``; its
 ``eco_vt`` row is the Vt-swap stage's result, the design of record. Its

@@ -14,16 +14,16 @@ etc_tile,timed_endpoints,12136
 etc_tile,wire_length_um,82628.2
 etc_top,bench_cycles,39601
 etc_top,bench_pixels_per_cycle,0.5077
-etc_top,cell_area_um2,4071.47
+etc_top,cell_area_um2,3859.59
 etc_top,core_area_um2,93160.6
 etc_top,die_area_um2,93582.5
 etc_top,excepted_endpoints,460
 etc_top,exceptions,9
-etc_top,hold_slack_ns,-0.004708
+etc_top,hold_slack_ns,0.001271
 etc_top,max_delays_ns,5.925
 etc_top,period_ns,0.925
-etc_top,power_mw,63.3948
-etc_top,setup_slack_ns,0.005315
+etc_top,power_mw,64.3768
+etc_top,setup_slack_ns,0.006107
 etc_top,synth_cells,17070
 etc_top,timed_endpoints,32580
-etc_top,wire_length_um,544114
+etc_top,wire_length_um,536619

@@ -7,33 +7,32 @@ blocks with 24-bit block addresses. It is hardened on ASAP7 at 1.081 GHz
 `fakeram_256x128` banks, the feeder, the output queue and the APB3 port, and
 eight copies of the hardened partition `etc_tile` in two rows.
 
-![etc_top placed, top run 24 (variant eco_vt)](runs/etc_top/run24_etc_top_placement.png)
+![etc_top placed, top run 25 (variant eco_vt)](runs/etc_top/run25_etc_top_placement.png)
 
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it.
 Sign-off figures are `signoff`'s; the others are the project's own scripts'.
-Tile run 6 and top run 24 are one build of `make signoff-record` from a clean
-checkout (`runs/etc_top/run24.rst`, section 4): the tile and the top's flow
-at commit 5c2618a, the ECO stage at 5fa946d's flow files, the Vt-swap stage,
-sign-off and measurements at befe1b2. Tile run 6 equals tile run 5 in every
+Tile run 7 and top run 25 are one build of `make signoff-record` from a clean
+checkout at commit 103e76c, with no file changed while it ran
+(`runs/etc_top/run25.rst`). Tile run 7 equals tile runs 5 and 6 in every
 recorded figure.
 
 | Target | Limit | etc_tile | etc_top | Run |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | +5.3 ps | tile run 6, top run 24 (sign-off) |
-| Hold, every corner | slack >= 0 | +7.0 ps | +14.6 ps (SS), +11.2 ps (TT), -4.7 ps (FF) at `u_bank2.u_ram/wd_in[22]`, an estimate on the typical-only bank view (`signoff/pending`) | tile run 6, top run 24 (sign-off) |
-| Clocks: slew at TT, port skew | slew <= 60 ps; port registers within 46.25 ps of the mean | met (24.5 ps) | met: slew 58.1 ps; `clocks` passes | tile run 6, top run 24 (sign-off) |
-| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +3.6 ps (SS); hold +14.6, +11.2, -4.7 ps (SS, TT, FF; the same bank pin); inputs' hold-side skew +15.1 to +113.3 ps at FF against +6.6 ps | top run 24, `make flat-timing` |
-| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 24 (sign-off) |
-| SLVT share of all placed cells | <= 32% | 14.16% | 12.54% of 209,259 cells, every tile copy counted | tile run 6, top run 24, `make slvt-share` |
-| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.03% (7.23 mV), worst rail; 1.30% or less with the tile's 0.27% added | tile run 6, top run 24 (sign-off) |
-| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.66% (3.66 of 42.23 mW, top cells and eight tiles) | tile run 6, top run 24, `make power-ratio` |
-| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.54% (12.90 of 42.23 mW) | tile run 6, top run 24, `make power-ratio` |
-| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.22% (sign-off, routed, with 5,150 hold cells) | tile run 6, top run 24 |
-| Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 6, top run 24 (sign-off `goals`) |
-| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 26,739 placed (5,150 hold cells); 209,259 placed in all levels, 184,294 by `signoff`'s count | tile run 6, top run 24 (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS | SIGNOFF OPEN: 29 checks pass, `slack` open (one hold endpoint at FF, `signoff/pending`); `--release` FAIL on the same item | tile run 6, top run 24 |
+| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | +6.1 ps | tile run 7, top run 25 (sign-off) |
+| Hold, every corner | slack >= 0 | +7.0 ps | +19.2 ps (SS), +3.2 ps (TT), +1.3 ps (FF) | tile run 7, top run 25 (sign-off) |
+| Clocks: slew at TT, port skew | slew <= 60 ps; port registers within 46.25 ps of the mean | met (24.5 ps) | met: slew 59.4 ps; port skew 41.9 ps at SS | tile run 7, top run 25 (sign-off) |
+| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +4.6 ps (SS); hold +17.7, +3.4, +1.3 ps (func SS, TT, FF) and -0.03 ps (shift FF, `u_outq.count_q[4]`); inputs' hold-side skew +50.6 to +113.8 ps at FF against +6.6 ps (`signoff/pending`) | top run 25, `make flat-timing` |
+| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 25 (sign-off) |
+| SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,684 cells, every tile copy counted | tile run 7, top run 25, `make slvt-share` |
+| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.02% (7.11 mV), worst rail; 1.29% or less with the tile's 0.27% added | tile run 7, top run 25 (sign-off) |
+| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.72% (3.68 of 42.23 mW, top cells and eight tiles) | tile run 7, top run 25, `make power-ratio` |
+| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.58% (12.92 of 42.23 mW) | tile run 7, top run 25, `make power-ratio` |
+| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.00% (sign-off, routed, with 2,563 hold cells) | tile run 7, top run 25 |
+| Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 7, top run 25 (sign-off `goals`) |
+| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,164 placed (2,563 hold cells); 206,684 placed in all levels, 184,294 by `signoff`'s count | tile run 7, top run 25 (sign-off) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS | SIGNOFF PASS, both modes; `--release` PASS | tile run 7, top run 25 |
 
 ## Build and test
 
@@ -54,21 +53,21 @@ Every result rebuilds from a clean checkout with one command:
 
     make signoff
 
-It takes the tile to GDS, writes its abstract one corner a session, signs
-the tile off, takes the top to GDS, checks the bump field against the top's
-floorplan, extracts the routed top with `signoff --only parasitics`, runs
-the ECO stage on those parasitics (`make top-eco`, variant `eco`), extracts
-that result, runs the Vt-swap stage on it (`make top-eco-vt`, variant
-`eco_vt`), signs `eco_vt` off, and runs the project's own measurements
-(`make flat-timing clock-report checks`, each run even when one before it
-fails). Both sign-off runs compare their figures with `runs/signoff.csv`;
-`make signoff-record` writes them instead. Tile run 6 and top run 24 are
-one such build on an empty `build/`; the ECO and Vt-swap stages were
-mended while it ran, and the clone took each fix before the step that
-reads it (`runs/etc_top/run24.rst`, section 4). On 8 threads the build
-takes about 4 hours: the tile 50 minutes with its sign-off, the top's flow
-1 hour, the two stages 45 minutes, the top's sign-off 30 minutes and the
-measurements 30 minutes.
+It takes the tile to GDS and writes its abstract one corner a session. It
+then signs the tile off beside the top's flow, as two jobs: the top goes
+to GDS, the bump field is checked against the top's floorplan, the routed
+top is extracted with `signoff --only parasitics`, the ECO stage runs on
+those parasitics (`make top-eco`, variant `eco`), that result is
+extracted, the Vt-swap stage runs on it (`make top-eco-vt`, variant
+`eco_vt`), and `eco_vt` is signed off. The project's own measurements run
+last (`make flat-timing clock-report checks`, each run even when one
+before it fails). Both sign-off runs compare their figures with
+`runs/signoff.csv`; `make signoff-record` writes them instead. Tile run 7
+and top run 25 are one such build on an empty `build/`, at commit 103e76c,
+with no file changed while it ran. It took about 3 h 35 min on 8 threads
+for the top and 6 for the tile's sign-off: the tile 50 minutes, the top's
+flow 1 hour, the ECO and Vt-swap stages 40 minutes, the top's sign-off 40
+minutes and the measurements 30 minutes.
 
 Other targets:
 
@@ -104,22 +103,25 @@ Results go to `build/`, which is never committed.
 
 ## Status
 
-Figures come from tile run 6 and top run 24, one build of `make
-signoff-record` from a clean checkout (commits named in the table above).
-Run records are in `runs/`; run 24, the ECO and Vt-swap stages and the
-build are in `runs/etc_top/run24.rst`. `etc_tile` is signed off.
-`etc_top` is not: one hold miss at FF stands in `signoff/pending`, so its
-sign-off is open, and release 1.0 is not signed off at the top.
+Figures come from tile run 7 and top run 25, one build of `make
+signoff-record` from a clean checkout at commit 103e76c. Run records are
+in `runs/`; run 25 and its build are in `runs/etc_top/run25.rst`.
+`etc_tile` and `etc_top` are signed off: `SIGNOFF PASS` at both levels, in
+modes `func` and `shift`. Flat timing across both levels, one of the
+project's own measurements, fails (below and `signoff/pending`).
 
 RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
 changed `rtl/`. A later RTL change cites a report, a review finding or a
 failing test. No RTL changed in this milestone.
 
-Release 1.0 is commit befe1b2, whose files built tile run 6 and top run 24;
-later commits add only records and documents. It is not signed off at
-`etc_top`. `signoff run --release` gives SIGNOFF PASS at `etc_tile` and
-SIGNOFF FAIL at `etc_top`, on the pending hold miss alone
-(`runs/etc_top/run24.rst`, section 6; `runs/etc_top/run24_release.txt`).
+Release 1.0 is commit 103e76c, whose files built tile run 7 and top run
+25; later commits change only records, documents and the project's own
+rows in `signoff/pending`. Tag `v1.0` names it. An
+earlier statement of release 1.0, at befe1b2 (top run 24), was not signed
+off at the top; it is replaced. `signoff run --release` gives SIGNOFF PASS
+at `etc_tile` (28 checks) and at `etc_top` (30 checks), on the same
+build (`runs/etc_top/run25.rst`, section 5, and
+`runs/etc_top/run25_release.txt`).
 
 Closed:
 - Specification (with floorplan and clocking), interface, integration notes,
@@ -131,52 +133,45 @@ Closed:
   bars: 28 of 30 over all modules and 16 of 20 in control logic. Lines and
   branches are 100% covered. The feeder harness catches survivor 104.
 - `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` in both modes,
-  and with `--release` (tile run 6).
-- `make signoff` builds both levels from a clean checkout (tile run 6, top
-  run 24) and records `runs/signoff.csv`.
-- `etc_top` routed to GDS with the tile's layout merged, judged by `signoff`
-  in both modes (top run 24, variant `eco_vt`): 29 checks pass, among them
-  DRC, LVS, routing, equivalence, RTL match, structure, crossings,
-  gate-level simulation, power, IR drop, `clocks` (clock-pin slew and port
-  skew) and goals. Setup is met at every corner; hold is met at SS and TT.
-- The ECO stage routes clean: DRT-1231 is handled by clearing the stuck
-  pin's cells, the tree's non-default rule is taken off before its route,
-  and port registers off their clock's mean move to a nearer leaf net. A
-  Vt-swap stage takes the last setup misses without moving a cell.
-- Clock-pin slew: the tree step's leaf move carries the tree builder's
-  dummy loads, and no clock pin is over 60 ps at TT (worst 58.1 ps).
-- Scan: 20 chains; the chain flush passes on run 24's final netlists.
+  and with `--release` (tile run 7).
+- `etc_top` routed to GDS with the tile's layout merged and signed off:
+  `SIGNOFF PASS` in both modes (top run 25, variant `eco_vt`), among its
+  checks DRC, LVS, routing, equivalence, RTL match, structure, crossings,
+  gate-level simulation, power, IR drop, `slack` at every corner, `clocks`
+  (clock-pin slew and port skew) and goals.
+- `make signoff` builds and signs off both levels from a clean checkout,
+  unchanged while it runs, and records `runs/signoff.csv` (tile run 7, top
+  run 25).
+- Bank clocks: every bank's tap chain has a cell at its tree node, and the
+  banks' clock pins lie 6.4 ps after to 33.9 ps before the register mean
+  at SS. Hold cells fell from 5,150 (run 24) to 2,563.
+- The ECO stage routes clean (0 violations, no DRT-1231). The Vt-swap stage
+  keeps hold cells' Vt and 20 ps of SS hold through every swapped cell.
+- Scan: 20 chains; the chain flush passes on run 25's final netlists.
+- Hand-off views (top run 25): `make handoff` writes the top's GDS, LEF, Liberty at SS,
+  TT and FF (supplies as `pg_pin`), netlists, SPEF and SDC, and reads each
+  back; each check fails on a damaged view (`make handoff-selftest`).
 - The project's own measurements, each seen to fail on a broken input: flat
   timing with derated interface skew, clock report, scan flush, four-state
   reset, SLVT share, power ratios, floorplan targets at both levels, bump
-  field, worst-path excerpts.
+  field, worst-path excerpts, hand-off read-back.
 
 Open:
-- Hold at FF at `etc_top` (`signoff/pending`): -4.7 ps from
-  `u_stager.g_pins[2].wdata[22]` to `u_bank2.u_ram/wd_in[22]`, on the
-  typical-only bank view. `u_bank2` and `u_bank1` hang on
-  `clkbuf_2_0_0_clk_core_regs` with no tap: 114 fF, 544 ps of slew and
-  240 ps of wire at the bank pins at FF, and their clocks arrive 186 and
-  194 ps after the register mean at SS (run 24's clock report). The Vt-swap
-  stage checks hold at SS only, and its swaps took the last 4.7 ps at FF.
-- Bank clocks: the tree step's bank node choice left `u_bank1` and
-  `u_bank2` without a tap and late. Run 24 carries 5,150 hold cells
-  against run 22's 1,957; how many sit on the banks' write inputs was not
-  counted.
 - Interface skew (design review C-1, C-2, C-9): with 5% on both clock
-  branches below the trunk's split, the tiles' input pairs sit at +15.1 to
-  +113.3 ps on the hold side at FF against +6.6 ps, and down to -154.1 ps
-  on the setup side at SS against -81 ps. The tile's port budgets must
-  change, and the tile be closed again. Four runs (19, 22, 23, 24) have
-  not closed it. Flat timing fails on this and on the hold miss above; its
-  setup and its hold at SS and TT are met.
+  branches below the trunk's split, the tiles' input pairs sit at +50.6 to
+  +113.8 ps on the hold side at FF against +6.6 ps (+107.0 to +223.4 ps at
+  SS against +43.4 ps), the setup side reaches -83.6 ps at SS against
+  -81 ps, and the outputs' setup side +203.8 ps against +118 ps. The
+  tile's port budgets must change, and the tile be closed again. Five runs
+  (19, 22, 23, 24, 25) have not closed it. Sign-off, which times the tiles
+  by their views, passes; flat timing fails on it.
+- Flat hold -0.03 ps in mode shift at FF at `u_outq.count_q[4]`, from the
+  port `m_blk_ready`; sign-off reads +1.3 ps there. Flat timing counts the
+  port budgets from the top's registers alone, signoff also from the tiles'
+  and banks' clock pins.
+- Clock-pin slew at TT: 59.4 ps against 60 ps at the top.
 - Five mutant survivors are caught only by the tile harness, which `signoff`
   does not run (`doc/verification.rst`, section 4.1).
-- `make handoff` on run 24 writes every view, and its GDS check and the
-  twelve timing-session checks pass; its LEF and Liberty check fails: the
-  top's Liberty has `VDD` and `VSS` as ports (373), which its abstract LEF
-  macro lacks (371). The supply pins came with the M9 straps as the top's
-  pins (run 22); the cause in the LEF writing is not found.
 
 ## Repository
 
