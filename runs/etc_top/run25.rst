@@ -64,8 +64,11 @@ worst) and setup read -1.5 ps at SS. On run 25 the ECO leaves setup at
 3 The build
 ================================================================================
 
-``make signoff-record`` ran in a clone at 103e76c from 16:35 to about
-20:10 UTC. No file of the clone changed while it ran.
+``make signoff-record`` ran in a clone at 103e76c from 16:35 to 19:53
+UTC (3 h 18 min; 8 threads for the top, 6 jobs for the tile's sign-off
+beside it). No file of the clone changed while it ran. Both sign-off runs
+read ``SIGNOFF PASS``. The make ended with status 2 on one measurement
+alone, flat timing (section 4); every other measurement passed.
 
 A first build at 50ff9b6 (clone r25) ran the same flow files and started
 1 h 39 min earlier. Its only difference is ``signoff/pending``, which still
@@ -125,6 +128,15 @@ Idle / quarter power ratio          8.66% / 30.54%       8.72% / 30.58%
 Scan flush, four-state reset        PASS, PASS           PASS, PASS
 DRC, LVS                            0, pass              0, pass
 =================================== ==================== ====================
+
+Scan flush through all 20 chains, four-state reset, SLVT share and power
+ratios pass in the make's measurements (``run25_power_ratio.txt``); the
+clock report is in ``run25_clock_report_slow.txt`` and
+``run25_clock_report_fast.txt``. The floorplan check, run after the make,
+passes 21 of 21 items on variant ``base`` (``run25_floorplan_check.txt``);
+on ``eco_vt`` its utilization item cannot run, since that variant keeps no
+``2_floorplan.odb``, and the ECO moves no macro, pin or row. Utilization
+of ``eco_vt`` is 57.00% (``scripts/utilization.tcl``).
 
 Flat figures are ``make flat-timing``'s (``run25_flat_timing.txt``). Flat
 timing fails on two counts:

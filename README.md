@@ -64,10 +64,10 @@ last (`make flat-timing clock-report checks`, each run even when one
 before it fails). Both sign-off runs compare their figures with
 `runs/signoff.csv`; `make signoff-record` writes them instead. Tile run 7
 and top run 25 are one such build on an empty `build/`, at commit 103e76c,
-with no file changed while it ran. It took about 3 h 35 min on 8 threads
-for the top and 6 for the tile's sign-off: the tile 50 minutes, the top's
-flow 1 hour, the ECO and Vt-swap stages 40 minutes, the top's sign-off 40
-minutes and the measurements 30 minutes.
+with no file changed while it ran. It took 3 h 18 min on 8 threads for
+the top and 6 jobs for the tile's sign-off, and ended with status 2 on
+flat timing alone (below): both sign-off runs read `SIGNOFF PASS`, and
+every other measurement passed.
 
 Other targets:
 
