@@ -139,7 +139,9 @@ the fix and the test or run that covers it.
        hold to -17.9 to -19.8 ps at every corner, but with each check's
        derates the inputs' hold-side skew is +52.6 to +140.4 ps at FF; the
        10 ps budget is replaced by the bounds of specification section
-       11.5, which no tap setting meets (C-1, C-2)
+       11.5, which no tap setting meets (C-1, C-2). Top run 25 signs off
+       with the tile views at every corner, and flat timing of run 25
+       still reads the inputs' hold-side skew at +50.6 to +113.8 ps at FF
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every
