@@ -49,7 +49,9 @@ flat-timing-dev:
 
 # One net of the tile renamed in a copy of its fast SPEF, then a top netlist
 # that is not there, then the figures of the last make flat-timing with one
-# hold-side interface skew at FF raised to 99 ps, judged again. The first case runs on the top's netlist from
+# hold-side interface skew at FF raised to 99 ps, judged again, then FF in
+# shift with the kit's Liberty unchanged, whose clock gates stop every gated
+# clock. The first case runs on the top's netlist from
 # FLAT_DEV_DB, so that the self-test needs no routed top.
 FLAT_SELFTEST := $(FLAT_OUT)/selftest
 flat-timing-selftest:
@@ -86,7 +88,15 @@ flat-timing-selftest:
 	fi; \
 	grep "fast func: .* in hold interface skew .* to 99.0 ps, budget" $$log \
 	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
-	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist and on a skew over budget"
+	@log=$(FLAT_SELFTEST)/gates.log; \
+	if $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT_TOP_NETLIST) \
+	     --top-parasitics $(FLAT_TOP_PARASITICS) --corners fast --modes shift --kit-liberty \
+	     --out $(FLAT_SELFTEST)/gates >$$log 2>&1; then \
+	  echo "SELFTEST FAIL flat_timing passed with the kit's clock gate arcs, which stop the gated clocks in shift"; exit 1; \
+	fi; \
+	grep "fast shift: [0-9]* registers with no clock arrival" $$log \
+	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
+	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist, on a skew over budget and on untimed registers"
 
 # -----------------------------------------------------------------------------
 # Clock reports

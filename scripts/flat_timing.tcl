@@ -202,12 +202,18 @@ set ::clock_tree_built 1
 
 # The SDC's port budgets count from the register nearest the mean clock
 # arrival (at_mean_arrival of signoff's SDC helper, /opt/signoff/sdc.tcl).
-# At the top, signoff reads each tile as a hardened block, whose registers
-# the helper leaves out of that mean. Read flat, the tiles' 23,784 registers
-# would enter it and move the reference later than the one that the top's
-# sign-off and flow use (top run 22: 32 setup misses at SS from m_blk_ready
-# to u_outq.out_word, none in sign-off). While the SDC is read, the helper's
-# register list therefore leaves out every register inside a tile copy.
+# Signoff times the top in openroad on its database, where the helper leaves
+# every block out of that mean: the tile copies and the banks. Read flat in
+# sta, the tiles' 23,784 registers would enter it and move the reference
+# later than the one that the top's sign-off uses (top run 22: 32 setup
+# misses at SS from m_blk_ready to u_outq.out_word, none in sign-off), and
+# the four banks' clock pins would move it by a fraction of a picosecond and
+# change the register chosen (top run 25: another register at SS and TT in
+# func than sign-off's). While the SDC is read, the helper's register list
+# therefore leaves out every register inside a tile copy and the cells of
+# the banks' Liberty (FLAT_BLOCK_CELLS). The report gives the register
+# chosen, the number of registers and their mean arrival.
+set block_cells $::env(FLAT_BLOCK_CELLS)
 rename ::source ::flat_timing_source
 proc ::source {args} {
   set result [uplevel 1 [list ::flat_timing_source {*}$args]]
@@ -217,7 +223,7 @@ proc ::source {args} {
     rename ::clock_arrival::latencies ::clock_arrival::latencies_all
     proc ::clock_arrival::latencies {{skip {}}} {
       set found {}
-      dict for {clock pins} [latencies_all $skip] {
+      dict for {clock pins} [latencies_all [concat $skip $::block_cells]] {
         dict for {pin corners} $pins {
           if {![::inside_tile [sta::get_full_name $pin]]} {
             dict set found $clock $pin $corners
@@ -239,11 +245,46 @@ if {[info commands ::clock_arrival::latencies_all] eq ""} {
   stop "constraints: the SDC did not source signoff's sdc.tcl, so the tiles' registers could not be left out of the mean arrival"
 }
 say ""
-say "Port budget references (top registers only)"
+say "Port budget references (top registers only, blocks left out: $block_cells)"
 foreach key [lsort [array names ::clock_arrival::chosen]] {
   lassign [split $key ,] clock pin
-  say [format "  %-10s %s" $clock $pin]
+  lassign [::clock_arrival::measure $clock] name registers means
+  set mean [lindex [dict values $means] 0]
+  say [format "  %-10s %s, %d registers, mean arrival %s ps" $clock $pin [dict size $registers] \
+    [format %.3f [sta::time_sta_ui $mean]]]
 }
+
+# -----------------------------------------------------------------------------
+# Clocked registers
+# -----------------------------------------------------------------------------
+# A register whose clock pin has no arrival of its active edge is untimed,
+# and every path to or from it is left out; the session fails on any. The
+# edge is the one that launches the register's output (active_edge of
+# signoff's SDC helper); a clock gate that passes only the other edge leaves
+# the register untimed.
+set untimed {}
+set registers 0
+foreach pin [all_registers -clock_pins] {
+  incr registers
+  set edge [::clock_arrival::active_edge [lindex [$pin vertices] 0]]
+  set edges [expr {$edge eq "" ? {rise fall} : [list $edge]}]
+  set arrived 0
+  foreach one $edges {
+    set arrival [get_property $pin arrival_max_$one]
+    if {[string is double -strict $arrival] && $arrival > -1e20} {
+      set arrived 1
+    }
+  }
+  if {!$arrived} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+say ""
+say [format "Registers with a clock arrival: %d of %d" [expr {$registers - [llength $untimed]}] $registers]
+foreach name [lrange $untimed 0 19] {
+  say "  no clock: $name"
+}
+figure untimed [llength $untimed] $registers
 
 # -----------------------------------------------------------------------------
 # Slack over every endpoint
@@ -285,6 +326,60 @@ proc pair_skew {direction check top_clock tile_clock} {
   return [expr {$tile_time - $top_time}]
 }
 
+# The top's share of an interface path, in the terms of the tile's port
+# budgets (constraints/etc_tile.sdc), counted from the clock of the path's
+# tile register with the check's derates:
+#   in, setup   latest arrival at the first cell inside the tile less the
+#               tile register's early clock; the tile's input budget is
+#               300 ps
+#   in, hold    earliest change at the output of the last cell outside the
+#               tile less the tile register's late clock; the tile takes an
+#               input no earlier than 20 ps after its reference, and its pin
+#               registers may sit 5 ps before it, so at least 25 ps
+#   out, setup  the tile register's late clock plus one period, less the
+#               time by which the top needs the output at the last cell
+#               inside the tile, less the tile's 30 ps setup uncertainty;
+#               the tile's output budget is 300 ps
+# The wire between the two cells counts to the top on the setup side and to
+# neither on the hold side. Output hold has no budget: the top times its own
+# capture.
+set clk_core_period [get_property [get_clocks clk_core] period]
+
+# Arrivals on each side of the tile's boundary along a path end: the last
+# point before the boundary and the first after it
+proc boundary {tile direction end} {
+  set before ""
+  set previous ""
+  set first 1
+  foreach point [get_property $end points] {
+    set inside [string match $tile/* [get_full_name [get_property $point pin]]]
+    set arrival [get_property $point arrival]
+    if {!$first && $inside == ($direction eq "in")} {
+      return [list $previous $arrival]
+    }
+    set previous $arrival
+    set first 0
+  }
+  return {}
+}
+
+proc top_share {direction check tile_clock slack crossing} {
+  if {[llength $crossing] != 2} {
+    return ""
+  }
+  lassign $crossing before after
+  if {$direction eq "in" && $check eq "setup"} {
+    return [expr {$after - [get_property $tile_clock arrival_min_rise]}]
+  }
+  if {$direction eq "in" && $check eq "hold"} {
+    return [expr {$before - [get_property $tile_clock arrival_max_rise]}]
+  }
+  if {$direction eq "out" && $check eq "setup"} {
+    return [expr {[get_property $tile_clock arrival_max_rise] + $::clk_core_period - ($before + $slack) - 30.0}]
+  }
+  return ""
+}
+
 proc register_clock_pin {pin} {
   if {[$pin is_top_level_port]} {
     return ""
@@ -305,6 +400,7 @@ foreach tile $tiles {
   set tile_outputs [get_pins $tile/* -filter "direction == output"]
   foreach direction {in out} pins [list $tile_inputs $tile_outputs] {
     set pairs {}
+    set shares {}
     foreach check {setup hold} min_max {max min} {
       # Path ends are freed by the next search, which a pin's arrival can
       # start, so their figures are taken first.
@@ -313,12 +409,13 @@ foreach tile $tiles {
       set found {}
       foreach end $ends {
         lappend found [list [get_property $end slack] \
-                         [get_property $end startpoint] [get_property $end endpoint]]
+                         [get_property $end startpoint] [get_property $end endpoint] \
+                         [boundary $tile $direction $end]]
       }
       set worst ""
       set failing 0
       foreach one $found {
-        lassign $one slack start_pin end_pin
+        lassign $one slack start_pin end_pin crossing
         if {$worst eq "" || $slack < $worst} {
           set worst $slack
         }
@@ -342,12 +439,20 @@ foreach tile $tiles {
         set key "[get_full_name $top_clock] [get_full_name $tile_clock]"
         dict set pairs $check $key [pair_skew $direction $check $top_clock $tile_clock]
         dict set pair_times $tile $direction $key [list $top_time $tile_time]
+        set use [top_share $direction $check $tile_clock $slack $crossing]
+        if {$use ne ""} {
+          dict set shares $check $key $use
+        }
       }
       dict set interface $tile $direction $check worst $worst
       dict set interface $tile $direction $check failing $failing
       dict set interface $tile $direction $check paths [llength $found]
     }
     foreach check {setup hold} {
+      set uses [expr {[dict exists $shares $check] ? [dict values [dict get $shares $check]] : {}}]
+      dict set interface $tile $direction share_$check [expr {[llength $uses] ? [list \
+        [llength $uses] [tcl::mathfunc::min {*}$uses] \
+        [expr {[tcl::mathop::+ {*}$uses] / [llength $uses]}] [tcl::mathfunc::max {*}$uses]] : {}}]
       set skews [expr {[dict exists $pairs $check] ? [dict values [dict get $pairs $check]] : {}}]
       dict set interface $tile $direction pairs_$check [llength $skews]
       if {[llength $skews]} {
@@ -420,6 +525,13 @@ dict for {tile directions} $interface {
       [exact $setup_min] [exact $setup_mean] [exact $setup_max]
     figure skew $tile $direction hold [dict get $row pairs_hold] \
       [exact $hold_min] [exact $hold_mean] [exact $hold_max]
+    foreach check {setup hold} {
+      set use [dict get $row share_$check]
+      if {[llength $use]} {
+        lassign $use count low mean high
+        figure share $tile $direction $check $count [exact $low] [exact $mean] [exact $high]
+      }
+    }
   }
 }
 
