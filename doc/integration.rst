@@ -238,6 +238,15 @@ taken at its ``scan_in``. The flush through all 20 chains, 29,913 flops,
 passes on the final netlists of top run 19 and tile run 5 with both resets
 held high (``make checks``). Capture is not a timed mode.
 
+Shift is timed with every clock gate open. The kit's clock gates give the
+CLK to GCLK arc of pin GCLK the condition ``(ENA) + (!ENA * SE)``; with
+``scan_en`` held at 1 by case analysis, OpenSTA then passes no clock edge
+through a gate, and every register behind one goes untimed: 29,370 of the
+design's 29,925 registers at FF (``make flat-timing-selftest``, on the build
+of top run 25). Time ``shift`` from Liberty with that condition removed from
+pin GCLK's timing groups and no other change, as ``scripts/flat_timing.py``
+does, and check that every register has a clock arrival.
+
 9 Open items
 ================================================================================
 

@@ -1343,12 +1343,56 @@ Out       Hold   every  none       The top times its own capture and holds
                                    it with its own hold cells.
 ========= ====== ====== ========== ==========================================
 
-The bounds include no on-chip variation, and the skews carry all of it, so
-the window for the inputs is narrow: a pair whose clocks part at the trunk's
-split carries 5% of each branch below the split, about 33 ps at FF and 90 ps
-at SS. The tile's input hold budget (-min 20 ps) is the binding term. It
-was set for the 10 ps of the first plan, and the tile must take more of the
-input hold itself before the inputs fit at every corner.
+The bounds include no on-chip variation, and the skews carry all of it. The
+tiles' branch and the register tree part at the third stem buffer after
+the clock port, 45 to 52 ps after it at FF (early and late), so each pair
+carries 5% of almost its whole insertion on both sides. On the build of top run 25 (``make
+flat-timing`` at commit 94f1521) an input pair's hold-side skew is its
+midway skew plus 98 to 104 ps at SS, 69 to 74 ps at TT and 53 to 57 ps at
+FF, and its setup-side skew the midway skew less as much. The bounds then
+leave no midway skew that meets both sides of any input pair: at SS the
+hold side needs at most -54.6 ps and the setup side at least +17 ps, at FF
+at most -46.4 ps and at least -28 ps. No tap setting closes this check with
+the tile's present budgets.
+
+The bounds also count the top's side of each path at an estimate: the
+column register's clock to QN alone on the input's hold side, 219 ps on its
+setup side and 182 ps on the output's. ``make flat-timing`` also gives the
+top's share of each interface path as built, in the terms of the tile's
+port budgets (figures, not judged; ``scripts/flat_timing.tcl``, proc
+``top_share``):
+
+======================= ========== ============ ============ ============
+Share                   Budget     SS           TT           FF
+======================= ========== ============ ============ ============
+In, setup (latest)      <= 300     164.6-479.5  119.1-363.4  90.0-291.5
+In, hold (earliest)     >= 25      -60.0-202.6  -46.2-152.6  -38.1-127.3
+Out, setup (latest)     <= 300     182.0-594.4  136.0-432.1  109.6-353.3
+======================= ========== ============ ============ ============
+
+The figures are ranges over the 3,280 input and 720 output paths of the
+eight copies, in ps. The top uses more than the tile's 300 ps on both sides
+at SS and TT, and on the outputs at FF: its interface
+hold cells, counted in its own budget, lengthen the input paths, and the
+output queue's capture paths from the far columns are long. Every such path
+still has positive flat slack, because the tile's own pin paths are short:
+the worst interface slack is +10.1 ps of setup at SS and +22.0 ps of hold at
+FF. On the hold side the top repairs against the tile's views, which carry
+each pin's real hold requirement and not the 20 ps budget; where the tile
+has hold slack of its own, the top pads less, and the input changes before
+the time that the tile's budget names. A larger ``-min`` alone therefore
+does not make the hold side hold.
+
+Flat timing and the top's sign-off with the tile views read the same worst
+slack at every corner: setup +6.1, +134.9 and +183.5 ps in ``func`` and
+hold +19.2, +3.2 and +1.3 ps in both modes, at SS, TT and FF. The views and flat timing
+agree; the interface skew check against the bounds above fails, and stays
+open (``signoff/pending``). Closing it needs a changed interface budget:
+bounds judged on the top's share of each path as built rather than on
+clock skew with an estimated top path, tile budgets that carry that share
+(about 500 ps for inputs and 620 ps for outputs on this build), and a hold
+side that the top's repair meets by construction. That change is a change
+of the clock plan, and gets a review before it is built.
 
 The tile's Liberty views hold its setup and hold arcs without derates, so
 the 5% on the tile's own clock to its pin registers and on its input paths

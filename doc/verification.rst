@@ -575,12 +575,20 @@ are listed below.
        each interface register pair, taken with its check's derates,
        against the bounds of specification section 11.5. The port budgets
        count from the register nearest the mean arrival of the top's own
-       registers, as in the top's sign-off, where the tiles are blocks.
-       This covers DR-12.
-     - Failed (top run 25): setup +4.6 ps at SS and hold met in func at
-       every corner, but hold -0.03 ps in shift at FF at
-       ``u_outq.count_q[4]`` (sign-off: +1.3 ps), and the inputs' hold-side
-       skew +50.6 to +113.8 ps at FF against +6.6 ps
+       registers, leaving out the tiles and the banks, as the top's
+       sign-off does. The clock gates' Liberty is read without the
+       condition on the CLK to GCLK arc, with which ``sta`` passes no clock
+       edge through a gate whose SE is held at 1, and a session fails on
+       any register without an arrival of its active edge. The top's share
+       of each interface path against the tile's port budgets is reported,
+       not judged. This covers DR-12.
+     - Failed on interface skew alone (``make flat-timing`` at 94f1521 on
+       the build of top run 25): setup +6.1, +134.9 and +183.5 ps and hold
+       +19.2, +3.2 and +1.3 ps at SS, TT and FF, equal to sign-off's, with
+       all 29,925 registers timed in both modes; the inputs' hold-side skew
+       +50.6 to +113.8 ps at FF against +6.6 ps. Before 94f1521 the shift
+       sessions timed 555 of the 29,925 registers, and hold read -0.03 ps
+       at FF in shift at ``u_outq.count_q[4]``.
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
