@@ -141,7 +141,10 @@ the fix and the test or run that covers it.
        10 ps budget is replaced by the bounds of specification section
        11.5, which no tap setting meets (C-1, C-2). Top run 25 signs off
        with the tile views at every corner, and flat timing of run 25
-       still reads the inputs' hold-side skew at +50.6 to +113.8 ps at FF
+       still reads the inputs' hold-side skew at +50.6 to +113.8 ps at FF.
+       Flat timing at 94f1521 on the build of run 25 reads the same worst
+       setup and hold as sign-off at every corner in both modes; a proposed
+       interface budget went to review (C-10 to C-14) and is not adopted
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every
@@ -290,6 +293,95 @@ table lists its findings (C-1 to C-9).
        change (C-1).
      - Tile sign-off
      - Open.
+
+Review of a proposed interface budget
+================================================================================
+
+A proposed change of the interface budget went to one further review, on the
+requirements and the proposal alone. The proposal keeps the clock structure
+and the tap chains, raises the tile's budgets to ``-max 500`` ps on inputs
+and ``-max 620`` ps on outputs (the top's largest shares on the build of top
+run 25 at SS are 479.5 and 594.4 ps), judges the top's share of every
+interface path against them, judges the input hold side by flat hold and by
+the views' hold lying no more than 2 ps above flat timing's, and stops
+judging interface skew. The proposal is not adopted at this commit; the
+table lists the review's findings (C-10 to C-14) and the answer to each.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - C-10
+     - The proposal stops judging interface skew, which misses the plan's
+       10 ps by 51.4 ps at FF (midway skew up to 61.4 ps); with each check's
+       derates the inputs' hold side reaches 118.4 ps at FF and 232.3 ps at
+       SS.
+     - Medium
+     - None in the proposal. Skew at port registers, as the requirements
+       name it, is sign-off's ``clocks`` check against the locked limit
+       (port registers within 46.25 ps of the mean at the top; 41.9 ps at
+       SS in top run 25), and it stays judged. The interface skew against
+       specification section 11.5 is the project's own check; stopping it
+       needs a reason that holds, and this review gives none.
+     - ``make flat-timing``
+     - Open
+   * - C-11
+     - The top does not deliver the tile's ``-min 20``: its input hold
+       share reaches -60.0, -46.2 and -38.1 ps at SS, TT and FF. A tile
+       path at FF with a share of -38.1 ps and flat hold +22.0 ps holds
+       +69.6 ps in the tile's own sign-off; a tile change that takes 60 ps
+       of minimum delay out of it still signs off at +9.6 ps, while flat
+       hold falls to -38.0 ps.
+     - Medium
+     - Accepted. ``make signoff`` runs flat timing after every build, which
+       catches such a change; the tile's sign-off alone does not. Set the
+       tile's input ``-min`` from the measured shares less a stated margin,
+       so that the tile holds what the top delivers.
+     - ``make flat-timing``, tile sign-off
+     - Open
+   * - C-12
+     - With 16 ps of hold uncertainty at ``u_tile*/clk_core`` at FF in
+       place of the clock's 8 ps, 8 ps is left for the views' missing
+       derate, against 10.55 ps of late derate on the tile's 211 ps tree.
+     - Medium
+     - Not a fault of the constraints as built: ``constraints/etc_top.sdc``
+       sets 8 ps plus 16 ps, 24 ps in all at FF, on those pins; the
+       proposal's text gave the 16 ps alone. The 16 ps cover the 10.55 ps
+       and 5% of an in-tile minimum path up to 109 ps. The 2 ps comparison
+       of views and flat timing at each endpoint is not measured.
+     - Flat timing against sign-off at the tile pins
+     - Open
+   * - C-13
+     - The tile's outputs get no hold term: the top's capturing registers
+       are not behind the tile clock pins, and the views leave out the
+       early derate on the tile's launch clock, at least 20.45 ps at SS and
+       10.55 ps at FF.
+     - Medium
+     - Accepted as a gap of the views. Flat timing judges output hold at
+       every endpoint (worst interface hold +22.0 ps at FF, build of top
+       run 25). Add the term at the capturing registers' clock pins and an
+       output hold row to the shares.
+     - ``make flat-timing``
+     - Open
+   * - C-14
+     - Adding the largest output share and the largest tile part,
+       895 - 594.4 - 244.2 = 56.4 ps, against the worst interface setup of
+       +10.1 ps, the review finds 46.3 ps outside both figures, and a path
+       within both budgets that fails flat setup.
+     - Medium
+     - The sum adds maxima of different paths, so the 46.3 ps does not
+       follow. Flat timing already judges setup at every endpoint, the
+       interface ones included. The views carry no setup derate, which
+       stands: a setup comparison of views and flat timing at each
+       interface endpoint is open.
+     - ``make flat-timing``
+     - Open
 
 Severity High marks a case that loses, corrupts or stops output. Medium marks
 a case that misses a physical or sign-off target while the function stays
