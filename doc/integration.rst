@@ -9,11 +9,12 @@ die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
 Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
 specification, section Floorplan.
 
-``etc_tile`` and ``etc_top`` are signed off (tile run 7 and top run 25,
-one ``make signoff-record`` from a clean checkout). Flat timing of both
-levels, one of the project's own measurements, fails on the interface skew
-against the tile's port budgets and on a 0.03 ps hold miss at one port
-path (section 9).
+``etc_tile`` and ``etc_top`` are signed off (tile run 8 and top run 26,
+one ``make signoff-record`` from a clean checkout at 94f1521; the same
+layout as tile run 7 and top run 25, release 1.0, whose figures below hold
+for it). Flat timing of both levels, one of the project's own measurements,
+meets setup and hold at every corner in both modes and fails on the
+interface skew against the tile's port budgets (section 9).
 
 1 Instantiation
 ================================================================================
@@ -250,20 +251,21 @@ does, and check that every register has a clock arrival.
 9 Open items
 ================================================================================
 
-The open items stand as follows, at top run 25 (the build of
-``make signoff-record`` from a clean checkout, ``runs/etc_top/run25.rst``).
+The open items stand as follows, at top run 26 (the build of
+``make signoff-record`` from a clean checkout at 94f1521,
+``runs/etc_top/run26.rst``; the same layout as top run 25).
 
 * Interface skew between the top and the tiles, taken with each check's
   derates, is beyond the tile's port budgets at every corner (the
   Sarcolite-ETC specification, section 11.5; design review C-1, C-2, C-9):
   +50.6 to +113.8 ps on the hold side at FF against +6.6 ps, and up to
   +203.8 ps on the outputs' setup side at SS against +118 ps. Sign-off,
-  which times the tiles by their views, passes; flat timing meets setup
-  (+4.6 ps at SS) and fails on the skew. The tile's port budgets must
-  change before the interface skew check can pass.
-* Flat hold reads -0.03 ps in mode shift at FF at ``u_outq.count_q[4]``,
-  from the port ``m_blk_ready``, where sign-off reads +1.3 ps. The two
-  count the port budgets from slightly different clock means.
+  which times the tiles by their views, passes; flat timing meets setup and
+  hold at every corner in both modes with sign-off's worst slack, and fails
+  on the skew. The top's share of the interface paths reaches 479.5 ps on
+  the inputs and 594.4 ps on the outputs at SS against the tile's 300 ps.
+  A change of the tile's port budgets was reviewed (design review C-10 to
+  C-14) and tried on the tile alone (tile run 9), and is not adopted.
 * Clock-pin slew at TT is 59.4 ps against 60 ps inside the top.
 * Five mutant survivors are caught only by the tile harness, which
   ``signoff`` does not run (the Sarcolite-ETC verification plan,

@@ -582,8 +582,9 @@ are listed below.
        any register without an arrival of its active edge. The top's share
        of each interface path against the tile's port budgets is reported,
        not judged. This covers DR-12.
-     - Failed on interface skew alone (``make flat-timing`` at 94f1521 on
-       the build of top run 25): setup +6.1, +134.9 and +183.5 ps and hold
+     - Failed on interface skew alone (top run 26, ``make flat-timing`` in
+       the build of record at 94f1521; the same figures on the build of top
+       run 25): setup +6.1, +134.9 and +183.5 ps and hold
        +19.2, +3.2 and +1.3 ps at SS, TT and FF, equal to sign-off's, with
        all 29,925 registers timed in both modes; the inputs' hold-side skew
        +50.6 to +113.8 ps at FF against +6.6 ps. Before 94f1521 the shift

@@ -15,6 +15,8 @@ tile    4    sign-off        +22.7 ps   0           +0.2 ps   0        0     64.
 tile    5    sign-off (PASS) +14.3 ps   0           +7.1 ps   0        0     64.2%        5,097.9 um2
 tile    6    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.2%        5,097.9 um2
 tile    7    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.2%        5,097.9 um2
+tile    8    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.2%        5,097.9 um2
+tile    9    finish (trial)  -50.7 ps   -2,029.5 ps -45.1 ps  0        n/a   66.3%        5,097.9 um2
 top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
 top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
@@ -29,10 +31,16 @@ top     24   sign-off eco_vt +5.3 ps    0           -4.7 ps   0        0     57.
 top     25   global route    -11.3 ps   -11.3 ps    +8.4 ps   0        n/a   57%          93,160.6 um2
 top     25   sign-off base   -33.6 ps   -33.6 ps    -7.8 ps   0        n/a   n/a          93,160.6 um2
 top     25   sign-off (PASS) +6.1 ps    0           +1.3 ps   0        0     57.0%        93,160.6 um2
+top     26   sign-off (PASS) +6.1 ps    0           +1.3 ps   0        0     57.0%        93,160.6 um2
 ======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
 
-Tile run 7 and top run 25 are the build of record: one ``make
-signoff-record`` from a clean checkout, unchanged while it ran, described in
+Tile run 8 and top run 26 are the build of record: one ``make
+signoff-record`` from a clean checkout at 94f1521, unchanged while it ran,
+described in ``runs/etc_top/run26.rst``. They repeat tile run 7 and top run
+25 file for file; only the flat-timing script changed. Tile run 9 is a trial
+of a proposed interface budget (``runs/etc_tile/run9.rst``), with the flow's
+figures at 4 threads; its detailed route is not checked by sign-off. Tile
+run 7 and top run 25 are the build of release 1.0, described in
 ``runs/etc_top/run25.rst``. Top run 25's ``base`` row is
 ``signoff --only parasitics,slack,clocks`` on its routed database before the
 ECO (trial variant r25a, equal to it); its PASS row is variant ``eco_vt``,

@@ -7,32 +7,35 @@ blocks with 24-bit block addresses. It is hardened on ASAP7 at 1.081 GHz
 `fakeram_256x128` banks, the feeder, the output queue and the APB3 port, and
 eight copies of the hardened partition `etc_tile` in two rows.
 
-![etc_top placed, top run 25 (variant eco_vt)](runs/etc_top/run25_etc_top_placement.png)
+![etc_top placed, top run 25 (variant eco_vt; top run 26 is the same layout)](runs/etc_top/run25_etc_top_placement.png)
 
 ## Targets and measured results
 
 The targets are the specification's. Each figure names the run that made it.
 Sign-off figures are `signoff`'s; the others are the project's own scripts'.
-Tile run 7 and top run 25 are one build of `make signoff-record` from a clean
-checkout at commit 103e76c, with no file changed while it ran
-(`runs/etc_top/run25.rst`). Tile run 7 equals tile runs 5 and 6 in every
-recorded figure.
+Tile run 8 and top run 26 are one build of `make signoff-record` from a clean
+checkout at commit 94f1521, with no file changed while it ran
+(`runs/etc_top/run26.rst`). Their flow files are those of tile run 7 and top
+run 25 (commit 103e76c, release 1.0), and their final netlists, databases
+and parasitics are the same files, the SPEF date line aside; only the
+flat-timing script differs. Figures of `signoff --release` and `make
+handoff` come from run 25's build and hold for run 26 by that identity.
 
 | Target | Limit | etc_tile | etc_top | Run |
 | --- | --- | --- | --- | --- |
-| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | +6.1 ps | tile run 7, top run 25 (sign-off) |
-| Hold, every corner | slack >= 0 | +7.0 ps | +19.2 ps (SS), +3.2 ps (TT), +1.3 ps (FF) | tile run 7, top run 25 (sign-off) |
-| Clocks: slew at TT, port skew | slew <= 60 ps; port registers within 46.25 ps of the mean | met (24.5 ps) | met: slew 59.4 ps; port skew 41.9 ps at SS | tile run 7, top run 25 (sign-off) |
-| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +4.6 ps (SS); hold +17.7, +3.4, +1.3 ps (func SS, TT, FF) and -0.03 ps (shift FF, `u_outq.count_q[4]`); inputs' hold-side skew +50.6 to +113.8 ps at FF against +6.6 ps (`signoff/pending`) | top run 25, `make flat-timing` |
-| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 25 (sign-off) |
-| SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,684 cells, every tile copy counted | tile run 7, top run 25, `make slvt-share` |
-| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.02% (7.11 mV), worst rail; 1.29% or less with the tile's 0.27% added | tile run 7, top run 25 (sign-off) |
-| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.72% (3.68 of 42.23 mW, top cells and eight tiles) | tile run 7, top run 25, `make power-ratio` |
-| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.58% (12.92 of 42.23 mW) | tile run 7, top run 25, `make power-ratio` |
-| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.00% (sign-off, routed, with 2,563 hold cells) | tile run 7, top run 25 |
-| Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 7, top run 25 (sign-off `goals`) |
-| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,164 placed (2,563 hold cells); 206,684 placed in all levels, 184,294 by `signoff`'s count | tile run 7, top run 25 (sign-off) |
-| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS | SIGNOFF PASS, both modes; `--release` PASS | tile run 7, top run 25 |
+| `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | +6.1 ps | tile run 8, top run 26 (sign-off) |
+| Hold, every corner | slack >= 0 | +7.0 ps | +19.2 ps (SS), +3.2 ps (TT), +1.3 ps (FF) | tile run 8, top run 26 (sign-off) |
+| Clocks: slew at TT, port skew | slew <= 60 ps; port registers within 46.25 ps of the mean | met (24.5 ps) | met: slew 59.4 ps; port skew 41.9 ps at SS | tile run 8, top run 26 (sign-off) |
+| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +6.1 ps (SS), +134.9 ps (TT), +183.5 ps (FF); hold +19.2, +3.2, +1.3 ps (SS, TT, FF) in `func` and `shift`, equal to sign-off's; 29,925 of 29,925 registers timed; interface skew fails: inputs' hold side +50.6 to +113.8 ps at FF against +6.6 ps (`signoff/pending`) | top run 26, `make flat-timing` |
+| Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 26 (sign-off) |
+| SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,684 cells, every tile copy counted | tile run 8, top run 26, `make slvt-share` |
+| Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.02% (7.11 mV), worst rail; 1.29% or less with the tile's 0.27% added | tile run 8, top run 26 (sign-off) |
+| Idle standard-cell power | <= 15% of full rate | 4.21% (`u_tile0`) | 8.72% (3.68 of 42.23 mW, top cells and eight tiles) | tile run 8, top run 26, `make power-ratio` |
+| Quarter-rate standard-cell power | <= 40% of full rate | 27.21% | 30.58% (12.92 of 42.23 mW) | tile run 8, top run 26, `make power-ratio` |
+| Utilization | tile 62%, top 56% | 61.84% after the scan swap; 64.22% routed | 57.00% (sign-off, routed, with 2,563 hold cells) | tile run 8, top run 26 |
+| Die area | tile <= 5,450 um2, top <= 95,300 um2 | 5,430.9 um2 | 93,582 um2 | tile run 8, top run 26 (sign-off `goals`) |
+| Cells | tile 22,000 (ceiling 44,000), top 13,000 (ceiling 26,000), 189,000 in all | 22,189 synthesized, 22,815 placed | 17,070 synthesized, 24,164 placed (2,563 hold cells); 206,684 placed in all levels, 184,294 by `signoff`'s count | tile run 8, top run 26 (sign-off) |
+| Sign-off | SIGNOFF PASS | SIGNOFF PASS, both modes; `--release` PASS (tile run 7) | SIGNOFF PASS, both modes; `--release` PASS (top run 25) | tile run 8, top run 26; `--release` on run 25's build |
 
 ## Build and test
 
@@ -62,12 +65,12 @@ extracted, the Vt-swap stage runs on it (`make top-eco-vt`, variant
 `eco_vt`), and `eco_vt` is signed off. The project's own measurements run
 last (`make flat-timing clock-report checks`, each run even when one
 before it fails). Both sign-off runs compare their figures with
-`runs/signoff.csv`; `make signoff-record` writes them instead. Tile run 7
-and top run 25 are one such build on an empty `build/`, at commit 103e76c,
-with no file changed while it ran. It took 3 h 18 min on 8 threads for
+`runs/signoff.csv`; `make signoff-record` writes them instead. Tile run 8
+and top run 26 are one such build on an empty `build/`, at commit 94f1521,
+with no file changed while it ran. It took 3 h 27 min on 8 threads for
 the top and 6 jobs for the tile's sign-off, and ended with status 2 on
-flat timing alone (below): both sign-off runs read `SIGNOFF PASS`, and
-every other measurement passed.
+flat timing alone (below), which fails on interface skew alone: both
+sign-off runs read `SIGNOFF PASS`, and every other measurement passed.
 
 Other targets:
 
@@ -103,20 +106,23 @@ Results go to `build/`, which is never committed.
 
 ## Status
 
-Figures come from tile run 7 and top run 25, one build of `make
-signoff-record` from a clean checkout at commit 103e76c. Run records are
-in `runs/`; run 25 and its build are in `runs/etc_top/run25.rst`.
-`etc_tile` and `etc_top` are signed off: `SIGNOFF PASS` at both levels, in
-modes `func` and `shift`. Flat timing across both levels, one of the
-project's own measurements, fails (below and `signoff/pending`).
+Figures come from tile run 8 and top run 26, one build of `make
+signoff-record` from a clean checkout at commit 94f1521. Run records are
+in `runs/`; run 26 and its build are in `runs/etc_top/run26.rst`, run 25 in
+`runs/etc_top/run25.rst`. `etc_tile` and `etc_top` are signed off:
+`SIGNOFF PASS` at both levels, in modes `func` and `shift`. Flat timing
+across both levels meets setup and hold at every corner in both modes and
+reads sign-off's worst slack; it fails on interface skew alone (below and
+`signoff/pending`).
 
 RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
 changed `rtl/`. A later RTL change cites a report, a review finding or a
 failing test. No RTL changed in this milestone.
 
 Release 1.0 is commit 103e76c, whose files built tile run 7 and top run
-25; later commits change only records, documents and the project's own
-rows in `signoff/pending`. Tag `v1.0` names it. An
+25; later commits change records, documents, the project's own rows in
+`signoff/pending` and the flat-timing script (94f1521), and no file that
+the flow or sign-off reads. Tag `v1.0` names it. An
 earlier statement of release 1.0, at befe1b2 (top run 24), was not signed
 off at the top; it is replaced. `signoff run --release` gives SIGNOFF PASS
 at `etc_tile` (28 checks) and at `etc_top` (30 checks), on the same
@@ -132,43 +138,55 @@ Closed:
 - Testbench of twelve runs, all passing under `signoff`. Mutants pass the
   bars: 28 of 30 over all modules and 16 of 20 in control logic. Lines and
   branches are 100% covered. The feeder harness catches survivor 104.
-- `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` in both modes,
-  and with `--release` (tile run 7).
+- `etc_tile` routed to GDS and signed off: `SIGNOFF PASS` in both modes
+  (tile run 8), and with `--release` (tile run 7, the same layout).
 - `etc_top` routed to GDS with the tile's layout merged and signed off:
-  `SIGNOFF PASS` in both modes (top run 25, variant `eco_vt`), among its
+  `SIGNOFF PASS` in both modes (top run 26, variant `eco_vt`; run 25 with
+  `--release`, the same layout), among its
   checks DRC, LVS, routing, equivalence, RTL match, structure, crossings,
   gate-level simulation, power, IR drop, `slack` at every corner, `clocks`
   (clock-pin slew and port skew) and goals.
 - `make signoff` builds and signs off both levels from a clean checkout,
-  unchanged while it runs, and records `runs/signoff.csv` (tile run 7, top
-  run 25).
+  unchanged while it runs, and records `runs/signoff.csv` (tile run 8, top
+  run 26, equal to tile run 7 and top run 25).
+- Flat timing (top run 26): setup +6.1, +134.9 and +183.5 ps and hold
+  +19.2, +3.2 and +1.3 ps at SS, TT and FF in `func` and `shift`, equal to
+  sign-off's. The shift sessions now time all 29,925 registers; before
+  94f1521 the kit's clock-gate arcs left 29,370 of them untimed in shift,
+  and the port budgets' reference differed from sign-off's. The shift FF
+  hold miss of run 25's flat timing (-0.03 ps at `u_outq.count_q[4]`) is
+  gone.
 - Bank clocks: every bank's tap chain has a cell at its tree node, and the
   banks' clock pins lie 6.4 ps after to 33.9 ps before the register mean
   at SS. Hold cells fell from 5,150 (run 24) to 2,563.
 - The ECO stage routes clean (0 violations, no DRT-1231). The Vt-swap stage
   keeps hold cells' Vt and 20 ps of SS hold through every swapped cell.
-- Scan: 20 chains; the chain flush passes on run 25's final netlists.
+- Scan: 20 chains; the chain flush passes on run 26's final netlists.
 - Hand-off views (top run 25): `make handoff` writes the top's GDS, LEF, Liberty at SS,
   TT and FF (supplies as `pg_pin`), netlists, SPEF and SDC, and reads each
   back; each check fails on a damaged view (`make handoff-selftest`).
 - The project's own measurements, each seen to fail on a broken input: flat
-  timing with derated interface skew, clock report, scan flush, four-state
+  timing with derated interface skew and untimed registers, clock report, scan flush, four-state
   reset, SLVT share, power ratios, floorplan targets at both levels, bump
   field, worst-path excerpts, hand-off read-back.
 
 Open:
-- Interface skew (design review C-1, C-2, C-9): with 5% on both clock
-  branches below the trunk's split, the tiles' input pairs sit at +50.6 to
-  +113.8 ps on the hold side at FF against +6.6 ps (+107.0 to +223.4 ps at
-  SS against +43.4 ps), the setup side reaches -83.6 ps at SS against
-  -81 ps, and the outputs' setup side +203.8 ps against +118 ps. The
-  tile's port budgets must change, and the tile be closed again. Five runs
-  (19, 22, 23, 24, 25) have not closed it. Sign-off, which times the tiles
-  by their views, passes; flat timing fails on it.
-- Flat hold -0.03 ps in mode shift at FF at `u_outq.count_q[4]`, from the
-  port `m_blk_ready`; sign-off reads +1.3 ps there. Flat timing counts the
-  port budgets from the top's registers alone, signoff also from the tiles'
-  and banks' clock pins.
+- Interface skew (design review C-1, C-2, C-9 to C-14; top run 26): the
+  tiles' input pairs sit at +50.6 to +113.8 ps on the hold side at FF
+  against +6.6 ps (+107.0 to +223.4 ps at SS against +43.4 ps), the setup
+  side reaches -83.6 ps at SS against -81 ps, and the outputs' setup side
+  +203.8 ps against +118 ps. Cause: the tiles' branch and the register tree
+  part next to the clock port, so 5% on both branches adds 98 to 104 ps at
+  SS and 53 to 57 ps at FF to each input pair, and the bounds of
+  specification section 11.5 leave no midway skew that meets both sides of
+  any input pair at any corner. The top's share of the interface paths
+  reaches 479.5 ps on the inputs and 594.4 ps on the outputs at SS against
+  the tile's 300 ps, and every such path keeps positive flat slack. A
+  proposed budget went to review (C-10 to C-14) and is not adopted; tile
+  run 9 (trial) at its budgets costs about 1,300 cells a tile copy and does
+  not close (setup -50.7 ps, hold -45.1 ps in the flow). Six runs (19, 22,
+  23, 24, 25, 26) have not closed the item; it stays in `signoff/pending`
+  under the milestone's rule for a class that three attempts fail to close.
 - Clock-pin slew at TT: 59.4 ps against 60 ps at the top.
 - Five mutant survivors are caught only by the tile harness, which `signoff`
   does not run (`doc/verification.rst`, section 4.1).
