@@ -16,7 +16,12 @@ commits only the flat-timing script (``scripts/flat_timing.py``,
 of the clone changed while it ran. Both sign-off runs read ``SIGNOFF PASS``
 (``run26_signoff.txt``): ``etc_tile`` 27 checks, ``etc_top`` 29 checks. The
 make ended with status 2 on flat timing alone, which fails on interface
-skew alone; every other measurement passed.
+skew alone; every other measurement passed: clock report, scan flush
+through all 20 chains, four-state reset, SLVT share (12.68%) and power
+ratios (idle 8.72%, quarter 30.58%). The floorplan check, run after the
+make on variant ``base`` (``make flow-etc_top-check-6_final
+FLOW_VARIANT=base``), passes 21 of 21 items, as on run 25
+(``run25_floorplan_check.txt``).
 
 The build repeats run 25 exactly. The final netlists of both levels and
 the top's routed databases (``6_final.odb`` of variant ``eco_vt``) are the
