@@ -1346,8 +1346,9 @@ Out       Hold   every  none       The top times its own capture and holds
 The bounds include no on-chip variation, and the skews carry all of it. The
 tiles' branch and the register tree part at the third stem buffer after
 the clock port, 45 to 52 ps after it at FF (early and late), so each pair
-carries 5% of almost its whole insertion on both sides. On the build of top run 25 (``make
-flat-timing`` at commit 94f1521) an input pair's hold-side skew is its
+carries 5% of almost its whole insertion on both sides. In top run 26
+(``make flat-timing`` in the build of record at 94f1521, the same layout
+as top run 25) an input pair's hold-side skew is its
 midway skew plus 98 to 104 ps at SS, 69 to 74 ps at TT and 53 to 57 ps at
 FF, and its setup-side skew the midway skew less as much. The bounds then
 leave no midway skew that meets both sides of any input pair: at SS the
