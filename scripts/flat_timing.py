@@ -30,40 +30,58 @@ MODES = ("func", "shift")
 # -----------------------------------------------------------------------------
 # Interface skew budget
 # -----------------------------------------------------------------------------
-# Skew is the clock arrival at the tile's register less that at the top's,
-# each with its check's derates (flat_timing.tcl). The bounds, in ps for each
-# direction, side and corner, are the ones the tile's port budgets carry
-# (constraints/etc_tile.sdc and the specification, section Clocking); None
-# is no bound.
+# Skew is the tile's time less the clock arrival at the top's register
+# (flat_timing.tcl, proc pair_skew). The tile's time is the clock arrival at
+# the tile's reference register, from which its port budgets count
+# (constraints/etc_tile.sdc), derated inside the tile as the tile's own
+# sign-off takes it and up to the tile's clock entry as the flat check takes
+# it. The bounds, in ps for each direction, side and corner, are the ones
+# that the tile's port budgets carry (specification, section Clocking);
+# None is no bound.
 #   in, hold, highest    the tile takes an input no earlier than 20 ps after
-#                        its reference, the mean of its registers, and its
-#                        pin registers may sit 5 ps before that mean. The
-#                        top's register changes the input after its early
-#                        clock to QN into 1 fF: 68.4, 45.1 and 31.6 ps at SS,
-#                        TT and FF. Highest: clock to QN less 25 ps.
-#   in, setup, lowest    the input budget of 300 ps holds 81 ps beyond the
+#                        its reference. The top's register changes the input
+#                        after its early clock to QN into 1 fF: 68.4, 45.1
+#                        and 31.6 ps at SS, TT and FF. Highest: clock to QN
+#                        less 20 ps.
+#   in, setup, lowest    the input budget of 480 ps holds 261 ps beyond the
 #                        219 ps of the top's column path at SS.
 #   out, setup, highest  the output budget of 300 ps holds 118 ps beyond the
 #                        182 ps of the top's capture path at SS.
 #   out, hold            none: the top times its own capture of the tile's
 #                        outputs and holds it with its own hold cells.
 SKEW_BUDGET = {
-    ("in", "hold"):   {"slow": (None, 43.4), "typ": (None, 20.1), "fast": (None, 6.6)},
-    ("in", "setup"):  {"slow": (-81.0, None), "typ": (-81.0, None), "fast": (-81.0, None)},
+    ("in", "hold"):   {"slow": (None, 48.4), "typ": (None, 25.1), "fast": (None, 11.6)},
+    ("in", "setup"):  {"slow": (-261.0, None), "typ": (-261.0, None), "fast": (-261.0, None)},
     ("out", "setup"): {"slow": (None, 118.0), "typ": (None, 118.0), "fast": (None, 118.0)},
     ("out", "hold"):  {"slow": (None, None), "typ": (None, None), "fast": (None, None)},
 }
 
 
 # The tile's port budgets in the terms of the top's share of an interface
-# path (flat_timing.tcl, proc top_share): the 300 ps input and output
-# budgets, and on the input's hold side the 20 ps of -min plus the 5 ps by
-# which a pin register may lead the tile's reference
+# path (flat_timing.tcl, proc top_share): the 480 ps input and 300 ps output
+# budgets, and on the input's hold side the 20 ps of -min
 SHARE_BUDGET = {
-    ("in", "setup"): "<= 300",
-    ("in", "hold"): ">= 25",
+    ("in", "setup"): "<= 480",
+    ("in", "hold"): ">= 20",
     ("out", "setup"): "<= 300",
 }
+
+
+def tile_reference(signoff, mode, spef):
+    """The register pin from which the tile's sign-off counted its port
+    budgets at this corner and mode, read from the constraints that it
+    applied, or None where they are missing or name more than one."""
+    path = signoff / "timing" / mode / spef / "effective.sdc"
+    if not path.is_file():
+        return None, f"missing {path}"
+    names = set()
+    for line in path.read_text().splitlines():
+        if line.startswith("set_input_delay") and "-clock [get_clocks {clk_core}]" in line:
+            found = re.search(r"-reference_pin \[get_pins \{([^}]*)\}\]", line)
+            names.add(found.group(1) if found else "")
+    if len(names) != 1 or "" in names:
+        return None, f"{path} names {len(names)} reference pins for clk_core inputs"
+    return names.pop(), None
 
 
 def bound_text(lowest, highest):
@@ -216,6 +234,7 @@ def run_session(corner, mode, args, liberty):
         "FLAT_SDC": str(args.sdc),
         "FLAT_UNANNOTATED_LIMIT": str(args.unannotated_limit),
         "FLAT_BLOCK_CELLS": " ".join(args.block_cells),
+        "FLAT_TILE_REFERENCE": args.tile_references[mode, spef],
     })
     start = time.monotonic()
     with open(folder / "sta.log", "w") as log:
@@ -275,6 +294,8 @@ def main():
     parser.add_argument("--out", type=Path, default=Path("build/flat"))
     parser.add_argument("--corners", nargs="+", default=list(CORNERS), choices=list(CORNERS))
     parser.add_argument("--modes", nargs="+", default=list(MODES), choices=list(MODES))
+    parser.add_argument("--tile-signoff", type=Path, default=Path("build/signoff/etc_tile"),
+                        help="the tile's sign-off folder, whose applied constraints name its reference register")
     parser.add_argument("--jobs", type=int, default=4)
     parser.add_argument("--unannotated-limit", type=int, default=0)
     parser.add_argument("--kit-liberty", action="store_true",
@@ -302,6 +323,20 @@ def main():
     for path in missing:
         print(f"error: missing {path}")
     if missing:
+        print("FLAT TIMING FAIL")
+        return 1
+
+    # The tile's reference register at each corner and mode
+    args.tile_references = {}
+    for corner in args.corners:
+        for mode in args.modes:
+            spef = CORNERS[corner][1]
+            name, error = tile_reference(args.tile_signoff, mode, spef)
+            if error:
+                missing.append(error)
+                print(f"error: {error}")
+            args.tile_references[mode, spef] = name or ""
+    if missing and not args.judge_only:
         print("FLAT TIMING FAIL")
         return 1
 
@@ -370,8 +405,8 @@ def main():
         figures = results.get((corner, mode))
         if mode != "func" or not figures or not figures["skew"]:
             continue
-        lines += ["", f"Interface skew at the {corner} corner, mode {mode}: tile register less top register,",
-                  "with each check's derates, ps",
+        lines += ["", f"Interface skew at the {corner} corner, mode {mode}: the tile's reference register",
+                  "less the top's register, with the derates of each check's contract (pair_skew), ps",
                   f"{'tile':<9}{'dir':<5}{'side':<7}{'pairs':>6}{'min':>9}{'mean':>9}{'max':>9}{'budget':>16}"]
         for tile, direction, side, pairs, *skew in figures["skew"]:
             low, mean, high = skew or ["-"] * 3
@@ -384,7 +419,7 @@ def main():
         if mode != "func" or not figures or not figures["share"]:
             continue
         lines += ["", f"Top's share of the interface paths at the {corner} corner, mode {mode}, from the",
-                  "tile register's clock with the check's derates, against the tile's port budgets, ps",
+                  "tile's reference register, against the tile's port budgets, ps",
                   "(figures, not judged)",
                   f"{'tile':<9}{'dir':<5}{'side':<7}{'paths':>6}{'min':>9}{'mean':>9}{'max':>9}{'budget':>10}"]
         for tile, direction, side, count, low, mean, high in figures["share"]:

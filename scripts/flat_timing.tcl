@@ -10,6 +10,7 @@ set corner       $::env(FLAT_CORNER)
 set mode         $::env(FLAT_MODE)
 set out          $::env(FLAT_OUT)
 set tile_cell    etc_tile
+set clock_port   clk_core
 set tile_netlist $::env(FLAT_TILE_NETLIST)
 set tile_spef    $::env(FLAT_TILE_SPEF)
 set top_cell     etc_top
@@ -315,31 +316,75 @@ proc arrival {pin} {
   return [expr {($early + $late) / 2.0}]
 }
 
-# Skew of a pair as its check sees it, with the derates: a hold check takes
-# the capture clock late and the launch clock early, a setup check the
-# reverse. The tile's register captures in direction in and launches out.
-proc pair_skew {direction check top_clock tile_clock} {
+# Skew of a pair in the terms of the tile's port budgets. The tile's own
+# sign-off counts each port budget from its reference register (the
+# register nearest the mean arrival, constraints/etc_tile.sdc), taking that
+# register's clock early where the budget is the earliest change (input
+# -min, output -max) and late where it is the latest arrival (input -max),
+# and it covers the path from the reference to each of its own registers
+# with its own derates. The tile's side of a pair is therefore the clock
+# arrival at its reference register with the tile's internal part derated
+# as the tile's sign-off takes it, and the top's part, up to the tile's
+# clock entry, derated as the flat check takes it:
+#   tile late   (input hold, output setup)   reference early + entry span
+#   tile early  (input setup, output hold)   reference late - entry span
+# where the entry span is the late less the early arrival at the first cell
+# inside the tile on its clock. The top's register takes the other derate.
+# No reconvergence credit is taken for the clock path that both share.
+proc pair_skew {direction check top_clock tile} {
   set capture_late [expr {$check eq "hold"}]
   set tile_late [expr {$direction eq "in" ? $capture_late : !$capture_late}]
-  set tile_time [get_property $tile_clock [expr {$tile_late ? "arrival_max_rise" : "arrival_min_rise"}]]
+  lassign [dict get $::tile_reference_time $tile] reference_early reference_late span
+  set tile_time [expr {$tile_late ? $reference_early + $span : $reference_late - $span}]
   set top_time  [get_property $top_clock [expr {$tile_late ? "arrival_min_rise" : "arrival_max_rise"}]]
   return [expr {$tile_time - $top_time}]
 }
 
+# Reference register and clock entry of each tile copy
+set tile_reference_time {}
+if {$::env(FLAT_TILE_REFERENCE) eq ""} {
+  stop "no reference register of the tile"
+}
+foreach tile $tiles {
+  set name "$tile/[file dirname $::env(FLAT_TILE_REFERENCE)]"
+  if {![dict exists $clock_pin_of $name]} {
+    stop "no reference register $name"
+  }
+  set reference [dict get $clock_pin_of $name]
+  set entry_net [get_nets -quiet $tile/$clock_port]
+  if {$entry_net eq ""} {
+    stop "no clock net $tile/$clock_port"
+  }
+  set span ""
+  foreach pin [get_pins -quiet -of_objects $entry_net] {
+    if {[$pin is_hierarchical] || [get_property $pin direction] ne "input"} continue
+    set one [expr {[get_property $pin arrival_max_rise] - [get_property $pin arrival_min_rise]}]
+    if {$span eq "" || $one > $span} {
+      set span $one
+    }
+  }
+  if {$span eq ""} {
+    stop "no clock entry cell in $tile"
+  }
+  dict set tile_reference_time $tile [list [get_property $reference arrival_min_rise] \
+    [get_property $reference arrival_max_rise] $span]
+  say [format "  %-8s reference %s, early %.1f ps, late %.1f ps, entry span %.1f ps" $tile $name \
+    [get_property $reference arrival_min_rise] [get_property $reference arrival_max_rise] $span]
+}
+
 # The top's share of an interface path, in the terms of the tile's port
-# budgets (constraints/etc_tile.sdc), counted from the clock of the path's
-# tile register with the check's derates:
+# budgets (constraints/etc_tile.sdc), counted from the tile's side of the
+# pair as proc pair_skew takes it (its reference register, tile late or
+# early):
 #   in, setup   latest arrival at the first cell inside the tile less the
-#               tile register's early clock; the tile's input budget is
-#               300 ps
+#               tile's early time; the tile's input budget is 480 ps
 #   in, hold    earliest change at the output of the last cell outside the
-#               tile less the tile register's late clock; the tile takes an
-#               input no earlier than 20 ps after its reference, and its pin
-#               registers may sit 5 ps before it, so at least 25 ps
-#   out, setup  the tile register's late clock plus one period, less the
-#               time by which the top needs the output at the last cell
-#               inside the tile, less the tile's 30 ps setup uncertainty;
-#               the tile's output budget is 300 ps
+#               tile less the tile's late time; the tile takes an input no
+#               earlier than 20 ps after its reference
+#   out, setup  the tile's late time plus one period, less the time by
+#               which the top needs the output at the last cell inside the
+#               tile, less the tile's 30 ps setup uncertainty; the tile's
+#               output budget is 300 ps
 # The wire between the two cells counts to the top on the setup side and to
 # neither on the hold side. Output hold has no budget: the top times its own
 # capture.
@@ -363,19 +408,22 @@ proc boundary {tile direction end} {
   return {}
 }
 
-proc top_share {direction check tile_clock slack crossing} {
+proc top_share {direction check tile slack crossing} {
   if {[llength $crossing] != 2} {
     return ""
   }
   lassign $crossing before after
+  lassign [dict get $::tile_reference_time $tile] reference_early reference_late span
+  set tile_late  [expr {$reference_early + $span}]
+  set tile_early [expr {$reference_late - $span}]
   if {$direction eq "in" && $check eq "setup"} {
-    return [expr {$after - [get_property $tile_clock arrival_min_rise]}]
+    return [expr {$after - $tile_early}]
   }
   if {$direction eq "in" && $check eq "hold"} {
-    return [expr {$before - [get_property $tile_clock arrival_max_rise]}]
+    return [expr {$before - $tile_late}]
   }
   if {$direction eq "out" && $check eq "setup"} {
-    return [expr {[get_property $tile_clock arrival_max_rise] + $::clk_core_period - ($before + $slack) - 30.0}]
+    return [expr {$tile_late + $::clk_core_period - ($before + $slack) - 30.0}]
   }
   return ""
 }
@@ -437,9 +485,9 @@ foreach tile $tiles {
         set top_time  [arrival $top_clock]
         set tile_time [arrival $tile_clock]
         set key "[get_full_name $top_clock] [get_full_name $tile_clock]"
-        dict set pairs $check $key [pair_skew $direction $check $top_clock $tile_clock]
+        dict set pairs $check $key [pair_skew $direction $check $top_clock $tile]
         dict set pair_times $tile $direction $key [list $top_time $tile_time]
-        set use [top_share $direction $check $tile_clock $slack $crossing]
+        set use [top_share $direction $check $tile $slack $crossing]
         if {$use ne ""} {
           dict set shares $check $key $use
         }
@@ -502,10 +550,12 @@ say [format "  %-28s %10d %10d" "failing interface endpoints" \
 say ""
 say "Interface by tile copy, ps"
 say "  Direction in is top register to tile register, out the reverse. Skew is"
-say "  the clock arrival at the tile's register less that at the top's, over"
-say "  the register pairs of the worst setup and hold path to each endpoint,"
-say "  each with its check's derates: the capture clock late for hold and"
-say "  early for setup, the launch clock the reverse."
+say "  the tile's time less the clock arrival at the top's register, over the"
+say "  top registers of the worst setup and hold path to each endpoint. The"
+say "  tile's time is the clock arrival at its reference register, taken as"
+say "  the tile's own sign-off takes it inside the tile and with the flat"
+say "  check's derate up to the tile's clock entry; the top's register takes"
+say "  the other derate (proc pair_skew)."
 say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %6s %8s %8s" \
   tile dir paths setup fail hold fail pairs "s skew" "s skew" pairs "h skew" "h skew"]
 say [format "  %-8s %-4s %6s %9s %5s %9s %5s %6s %8s %8s %6s %8s %8s" \
