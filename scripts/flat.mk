@@ -48,7 +48,8 @@ flat-timing-dev:
 	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --dev-top-db $(FLAT_DEV_DB) --out $(FLAT_OUT)/dev
 
 # One net of the tile renamed in a copy of its fast SPEF, then a top netlist
-# that is not there, then the figures of the last make flat-timing with one
+# that is not there, then a tile sign-off folder without the constraints that
+# name the tile's reference register, then the figures of the last make flat-timing with one
 # hold-side interface skew at FF raised to 99 ps, judged again, then FF in
 # shift with the kit's Liberty unchanged, whose clock gates stop every gated
 # clock. The first case runs on the top's netlist from
@@ -74,6 +75,14 @@ flat-timing-selftest:
 	fi; \
 	grep "^error: missing $(FLAT_SELFTEST)/no_such_top.v$$" $$log \
 	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
+	@log=$(FLAT_SELFTEST)/reference.log; mkdir -p $(FLAT_SELFTEST)/no_tile_signoff; \
+	if $(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --top-netlist $(FLAT_TOP_NETLIST) \
+	     --top-parasitics $(FLAT_TOP_PARASITICS) --tile-signoff $(FLAT_SELFTEST)/no_tile_signoff \
+	     --out $(FLAT_SELFTEST)/reference >$$log 2>&1; then \
+	  echo "SELFTEST FAIL flat_timing passed without the tile's applied constraints"; exit 1; \
+	fi; \
+	grep "^error: missing $(FLAT_SELFTEST)/no_tile_signoff/timing/func/SS/effective.sdc$$" $$log \
+	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
 	@rm -rf $(FLAT_SELFTEST)/skew && mkdir -p $(FLAT_SELFTEST)/skew
 	@for session in slow_func slow_shift typ_func typ_shift fast_func fast_shift; do \
 	  mkdir -p $(FLAT_SELFTEST)/skew/$$session; \
@@ -96,7 +105,7 @@ flat-timing-selftest:
 	fi; \
 	grep "fast shift: [0-9]* registers with no clock arrival" $$log \
 	  || { echo "SELFTEST FAIL flat_timing failed for another reason, see $$log"; exit 1; }
-	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist, on a skew over budget and on untimed registers"
+	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist, without the tile's reference register, on a skew over budget and on untimed registers"
 
 # -----------------------------------------------------------------------------
 # Clock reports
