@@ -383,6 +383,84 @@ table lists the review's findings (C-10 to C-14) and the answer to each.
      - ``make flat-timing``
      - Open
 
+Review of the interface budget at the reference register
+================================================================================
+
+Commit eb7974f changes the interface budget (specification sections 11.3
+and 11.5): interface skew is taken at the tile's reference register, the
+register from which its port budgets count, with the tile's internal part
+derated as the tile's own sign-off takes it; the bounds follow; the tile's
+data inputs carry ``-max 480`` ps in place of 300 ps, as C-1 proposes; and
+the tile clock pins lead the midway point by 90 ps more at the fast corner.
+The change had one further review on the requirements and the changed plan
+alone. The review found the skew definition, the bounds, the tile's 415 ps
+share and the need for more than 300 ps sound, and reported C-15 to C-18.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 18 8
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Test or run
+     - State
+   * - C-15
+     - The lead moves the hold debt from the tile inputs to the tile
+       outputs. The reference sits 97.4 ps before the midway point of the
+       feeding and capturing groups at FF, so the inputs' and the outputs'
+       hold sides add to about -195 ps at FF. An input side at -9.7 ps puts
+       the outputs' hold side near -185 ps; each of the 720 outputs then
+       needs 112 to 210 ps of added delay at FF, about 4,000 hold cells at
+       20 ps a cell, with no bound and no count in the plan.
+     - Medium
+     - Accepted in part. The outputs' hold is the top's own: flat timing
+       judges hold at every endpoint and the top's sign-off judges it with
+       the views. The run record counts the top's hold cells before and
+       after the change. No output hold bound is added: the tile's output
+       ``-min`` of 0 ps asks nothing of the top but its own capture.
+     - ``make flat-timing`` (hold at every endpoint), top run 28's hold
+       cell count
+     - Open
+   * - C-16
+     - The input setup bound implies flat setup only where the top's path
+       from the column register to the tile pin is at most 219 ps. The
+       trial's 47 ps of input setup slack at SS shows a top path of at least
+       255.7 ps; a 110 ps lead passes every skew bound while that input fails
+       setup by 7 ps at SS. The views lack the 5% setup derate on the tile's
+       clock, so the top's sign-off would pass it too.
+     - Medium
+     - Accepted as a gap of the skew bound and of the views. ``make
+       flat-timing`` judges setup and hold at every endpoint, the
+       interface ones included, and fails on any negative slack; the
+       specification now says so. The missing setup derate of the views
+       stays open: a setup uncertainty at ``u_tile*/clk_core`` measured
+       like the hold gap is not added in this build.
+     - ``make flat-timing`` (setup at every endpoint)
+     - Open
+   * - C-17
+     - The tap formula's 218.6 ps is the fast view's
+       ``max_clock_tree_path``, not the reference's insertion (211.2 ps at
+       FF in tile run 8), so the reference leads the midway point by
+       97.4 ps, not 90 ps.
+     - Low
+     - Accepted. The specification names the lead against the view's
+       figure and gives the reference's own lead. The trial and the build
+       use the same formula, so no figure moves.
+     - Section 11.3
+     - Fixed in the plan
+   * - C-18
+     - ``TOP_BANK_LEAD`` is 25 ps at SS and about 14 ps at FF against
+       about 58 ps of bank hold with uncertainty, so clocking the banks
+       early holds their inputs at SS only.
+     - Low
+     - None in the plan, as for C-4: the flow repairs the banks' input hold
+       with hold cells, sign-off judges it at every corner, and bank
+       figures rest on a typical-only view.
+     - Sign-off ``slack``, hold at FF
+     - Accepted
+
 Severity High marks a case that loses, corrupts or stops output. Medium marks
 a case that misses a physical or sign-off target while the function stays
 correct. A row stays open until its test or run has passed.

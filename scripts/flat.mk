@@ -31,10 +31,15 @@ FLAT_DEV_DB          ?= build/flow/etc_top/results/asap7/etc_top/base/5_1_grt.od
 # copies, leaves no driver with a load out, so the allowance is 0.
 FLAT_UNANNOTATED_LIMIT ?= 0
 
+# The tile's sign-off folder, whose applied constraints name the register
+# that its port budgets count from
+FLAT_TILE_SIGNOFF ?= build/signoff/etc_tile
+
 FLAT_ARGS = --tile-netlist $(FLAT_TILE_NETLIST) --tile-parasitics $(FLAT_TILE_PARASITICS) \
+            --tile-signoff $(FLAT_TILE_SIGNOFF) \
             --jobs $(FLAT_JOBS) --unannotated-limit $(FLAT_UNANNOTATED_LIMIT)
 
-.PHONY: flat-timing flat-timing-dev flat-timing-selftest clock-report clock-report-dev
+.PHONY: flat-timing flat-timing-dev flat-timing-grt flat-timing-selftest clock-report clock-report-dev
 
 # -----------------------------------------------------------------------------
 # Flat timing
@@ -108,6 +113,25 @@ flat-timing-selftest:
 	@echo "SELFTEST PASS flat_timing fails on an unannotated net, on a missing netlist, without the tile's reference register, on a skew over budget and on untimed registers"
 
 # -----------------------------------------------------------------------------
+# Flat timing at global route: the top's global routes with estimated
+# parasitics (flow/common/grt_parasitics.tcl), read as SS and TT from the
+# slow file and as FF from the fast one, and the tile's sign-off files. Its
+# figures are estimates, for judging a flow change before detailed routing.
+FLAT_GRT_VARIANT ?= base
+FLAT_GRT_OUT     := $(FLAT_OUT)/grt_$(FLAT_GRT_VARIANT)
+flat-timing-grt:
+	@mkdir -p $(FLAT_GRT_OUT)/parasitics
+	$(MAKE) --no-print-directory flow-etc_top-run FLOW_VARIANT=$(FLAT_GRT_VARIANT) \
+	  RUN_SCRIPT=$(CURDIR)/flow/common/grt_parasitics.tcl RUN_LOG_NAME_STEM=grt_parasitics \
+	  GRT_DB=5_1_grt GRT_OUT=$(CURDIR)/$(FLAT_GRT_OUT)/parasitics
+	ln -sf grt_slow.spef $(FLAT_GRT_OUT)/parasitics/SS.spef
+	ln -sf grt_slow.spef $(FLAT_GRT_OUT)/parasitics/TT.spef
+	ln -sf grt_fast.spef $(FLAT_GRT_OUT)/parasitics/FF.spef
+	$(PYTHON) scripts/flat_timing.py $(FLAT_ARGS) --dev-top-db \
+	  build/flow/etc_top/results/asap7/etc_top/$(FLAT_GRT_VARIANT)/5_1_grt.odb \
+	  --top-parasitics $(FLAT_GRT_OUT)/parasitics --modes func \
+	  --out $(FLAT_GRT_OUT)
+
 # Clock reports
 # -----------------------------------------------------------------------------
 # Liberty as the flow reads it: the kit's NLDM files of the corner, and at

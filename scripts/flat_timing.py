@@ -288,7 +288,7 @@ def main():
     parser.add_argument("--top-netlist", type=Path)
     parser.add_argument("--top-parasitics", type=Path)
     parser.add_argument("--dev-top-db", type=Path,
-                        help="development only: the top's netlist from this database, without its SPEF")
+                        help="development only: the top's netlist from this database, with --top-parasitics estimated or none")
     parser.add_argument("--sdc", type=Path, default=Path("constraints/etc_top.sdc"))
     parser.add_argument("--flow-config", type=Path, default=Path("flow/etc_top/config.mk"))
     parser.add_argument("--out", type=Path, default=Path("build/flat"))
@@ -306,8 +306,8 @@ def main():
 
     if args.dev_top_db is None and (args.top_netlist is None or args.top_parasitics is None):
         parser.error("give --top-netlist and --top-parasitics, or --dev-top-db")
-    if args.dev_top_db is not None and (args.top_netlist or args.top_parasitics):
-        parser.error("--dev-top-db replaces --top-netlist and --top-parasitics")
+    if args.dev_top_db is not None and args.top_netlist:
+        parser.error("--dev-top-db replaces --top-netlist")
 
     args.out.mkdir(parents=True, exist_ok=True)
 
@@ -319,6 +319,8 @@ def main():
         inputs += [args.top_parasitics / f"{CORNERS[corner][1]}.spef" for corner in args.corners]
     else:
         inputs.append(args.dev_top_db)
+        if args.top_parasitics is not None:
+            inputs += [args.top_parasitics / f"{CORNERS[corner][1]}.spef" for corner in args.corners]
     missing = [path for path in inputs if not path.is_file()]
     for path in missing:
         print(f"error: missing {path}")
@@ -373,7 +375,9 @@ def main():
     # Verdict
     items = []
     if args.dev_top_db is not None:
-        items.append(f"development run: the top's netlist from {args.dev_top_db}, its parasitics not read")
+        items.append(f"development run: the top's netlist from {args.dev_top_db}, " +
+                     ("its parasitics not read" if args.top_parasitics is None
+                      else f"its parasitics estimated in {args.top_parasitics}"))
     for corner in CORNERS:
         for mode in MODES:
             if (corner, mode) not in results:
