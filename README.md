@@ -88,6 +88,7 @@ Other targets:
 | `make top-eco` | timing repair of the routed top with `signoff`'s parasitics, routed again, as variant `eco` |
 | `make top-eco-vt` | Vt swaps alone on the routed ECO result with `signoff`'s parasitics of it, as variant `eco_vt` |
 | `make flat-timing`, `make clock-report` | flat timing of both levels, and insertion delay and skew per level |
+| `make flat-timing-grt` | flat timing of a global-routed top with estimated parasitics, for judging a flow change before detailed routing |
 | `make checks` | scan chain flush, four-state reset, SLVT share and power ratios on the final netlists |
 | `make bumps`, `make bumps-check` | the bump field's feed points for static drop, and their check |
 | `make flow-<level>-check-<stem>` | floorplan, pin, supply and scan targets of a database |
