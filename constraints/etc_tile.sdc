@@ -100,10 +100,17 @@ set etc_tile_scan_in  [get_ports {scan_in[*]}]
 set etc_tile_scan_out [get_ports {scan_out[*]}]
 set etc_tile_scan_budget [dict get {func 300 shift 2500} $etc_tile_mode]
 
+# The flow takes the inputs' hold 20 ps harder than the budget. It reads
+# both corners in one session, where at_mean_arrival picks another reference
+# register than signoff's sessions of one corner each: in tile run 11 the
+# flow's reference at SS came 17.3 ps after sign-off's, and sign-off read
+# feed_valid to handoff at -1.5 ps of hold where the flow read +23.4 ps.
+set etc_tile_input_min [expr {[info exists ::env(SIGNOFF_MODE)] ? 20 : 0}]
+
 set_input_delay  {*}$etc_tile_reference -max 480 $etc_tile_inputs
-set_input_delay  {*}$etc_tile_reference -min 20  $etc_tile_inputs
+set_input_delay  {*}$etc_tile_reference -min $etc_tile_input_min $etc_tile_inputs
 set_input_delay  {*}$etc_tile_reference -max 300 $etc_tile_scan_en
-set_input_delay  {*}$etc_tile_reference -min 20  $etc_tile_scan_en
+set_input_delay  {*}$etc_tile_reference -min $etc_tile_input_min $etc_tile_scan_en
 set_output_delay {*}$etc_tile_reference -max 300 $etc_tile_outputs
 set_output_delay {*}$etc_tile_reference -min 0   $etc_tile_outputs
 
