@@ -144,7 +144,11 @@ the fix and the test or run that covers it.
        still reads the inputs' hold-side skew at +50.6 to +113.8 ps at FF.
        Flat timing at 94f1521 on the build of run 25 reads the same worst
        setup and hold as sign-off at every corner in both modes; a proposed
-       interface budget went to review (C-10 to C-14) and is not adopted
+       interface budget went to review (C-10 to C-14) and is not adopted.
+       Measured at the tile's reference register (eb7974f, C-15 to C-18),
+       run 26's inputs' hold side reads +74.0 ps at FF against +11.6 ps;
+       a 480 ps input budget with a 90 ps lead (top run 28) left it at
+       +44.9 ps at FF and broke the register tree's slew and port skew
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every
@@ -217,7 +221,9 @@ table lists its findings (C-1 to C-9).
        and aim the tap at the window's centre. The 20 ps lead is not used
        (section 11.3).
      - ``make flat-timing``
-     - Open. The tile's budgets are unchanged at this commit.
+     - Open. Raised to 480 ps with a 90 ps lead in tile run 10 and top
+       run 28, which did not sign off (``runs/etc_top/run28.rst``); the
+       budgets are back at 300 ps.
    * - C-2
      - Skews taken midway between the derates leave out 5% of each clock
        branch below the split. At FF a pair at +13.6 ps midway changes the
@@ -386,7 +392,7 @@ table lists the review's findings (C-10 to C-14) and the answer to each.
 Review of the interface budget at the reference register
 ================================================================================
 
-Commit eb7974f changes the interface budget (specification sections 11.3
+Commit eb7974f changed the interface budget (specification sections 11.3
 and 11.5): interface skew is taken at the tile's reference register, the
 register from which its port budgets count, with the tile's internal part
 derated as the tile's own sign-off takes it; the bounds follow; the tile's
@@ -395,6 +401,9 @@ the tile clock pins lead the midway point by 90 ps more at the fast corner.
 The change had one further review on the requirements and the changed plan
 alone. The review found the skew definition, the bounds, the tile's 415 ps
 share and the need for more than 300 ps sound, and reported C-15 to C-18.
+The measure and its bounds are adopted. The 480 ps budget and the lead were
+built in tile run 10 and top run 28 (``runs/etc_top/run28.rst``), did not
+sign off, and are not adopted.
 
 .. list-table::
    :header-rows: 1
@@ -422,7 +431,9 @@ share and the need for more than 300 ps sound, and reported C-15 to C-18.
        ``-min`` of 0 ps asks nothing of the top but its own capture.
      - ``make flat-timing`` (hold at every endpoint), top run 28's hold
        cell count
-     - Open
+     - Closed with the lead, which is not used. Top run 28 had 3,583 hold
+       cells against run 26's 2,563, and five output paths into the
+       output queue missed setup at SS by up to 9.9 ps.
    * - C-16
      - The input setup bound implies flat setup only where the top's path
        from the column register to the tile pin is at most 219 ps. The
@@ -438,7 +449,10 @@ share and the need for more than 300 ps sound, and reported C-15 to C-18.
        stays open: a setup uncertainty at ``u_tile*/clk_core`` measured
        like the hold gap is not added in this build.
      - ``make flat-timing`` (setup at every endpoint)
-     - Open
+     - Fixed in the plan for flat slack: top run 28's sign-off read setup
+       +6.5 ps at SS with the views, and its flat timing -9.9 ps on five
+       tile outputs into the output queue, which ``make flat-timing``
+       fails. The views' missing setup derate stays open.
    * - C-17
      - The tap formula's 218.6 ps is the fast view's
        ``max_clock_tree_path``, not the reference's insertion (211.2 ps at

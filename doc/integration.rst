@@ -14,7 +14,8 @@ one ``make signoff-record`` from a clean checkout at 94f1521; the same
 layout as tile run 7 and top run 25, release 1.0, whose figures below hold
 for it). Flat timing of both levels, one of the project's own measurements,
 meets setup and hold at every corner in both modes and fails on the
-interface skew against the tile's port budgets (section 9).
+interface skew against the tile's port budgets, measured at the tile's
+reference register (section 9).
 
 1 Instantiation
 ================================================================================
@@ -255,17 +256,16 @@ The open items stand as follows, at top run 26 (the build of
 ``make signoff-record`` from a clean checkout at 94f1521,
 ``runs/etc_top/run26.rst``; the same layout as top run 25).
 
-* Interface skew between the top and the tiles, taken with each check's
-  derates, is beyond the tile's port budgets at every corner (the
-  Sarcolite-ETC specification, section 11.5; design review C-1, C-2, C-9):
-  +50.6 to +113.8 ps on the hold side at FF against +6.6 ps, and up to
-  +203.8 ps on the outputs' setup side at SS against +118 ps. Sign-off,
-  which times the tiles by their views, passes; flat timing meets setup and
-  hold at every corner in both modes with sign-off's worst slack, and fails
-  on the skew. The top's share of the interface paths reaches 479.5 ps on
-  the inputs and 594.4 ps on the outputs at SS against the tile's 300 ps.
-  A change of the tile's port budgets was reviewed (design review C-10 to
-  C-14) and tried on the tile alone (tile run 9), and is not adopted.
+* Interface skew between the top and the tiles, measured at the tile's
+  reference register (the Sarcolite-ETC specification, section 11.5; design
+  review C-1, C-9, C-15 to C-18), is beyond the tile's port budgets at every
+  corner: up to +74.0 ps on the inputs' hold side at FF against +11.6 ps,
+  and up to +138.9 ps on the outputs' setup side at SS against +118 ps.
+  Sign-off, which times the tiles by their views, passes; flat timing meets
+  setup and hold at every corner in both modes with sign-off's worst slack,
+  and fails on the skew. A 480 ps tile input budget with a 90 ps tile-clock
+  lead was built (tile run 10, top run 28) and did not sign off; it is not
+  adopted.
 * Clock-pin slew at TT is 59.4 ps against 60 ps inside the top.
 * Five mutant survivors are caught only by the tile harness, which
   ``signoff`` does not run (the Sarcolite-ETC verification plan,

@@ -1287,23 +1287,20 @@ placement parasitics, in up to four rounds.
 A tile's interface registers face two groups of top registers: the column
 stage of the feeder that drives its inputs, and the output queue's path
 registers that take its outputs. The tap chain sets the tile's clock pin at
-the fast corner at the midway point between the mean arrivals of the two
-groups, less the tile's insertion to its last registers (218.6 ps), less a
-lead of 90 ps (``TOP_TILE_CLOCK_ADJUST`` in ``flow/etc_top/config.mk``).
-The tile's reference register, the register nearest the mean, arrives
-about 211 ps after its clock pin at FF, not 218.6 ps, so the reference
-leads the midway point by about 97 ps (design review C-17). The lead puts each tile's reference
-register, from which its port budgets count, ahead of the feeding column
-stage, so that the inputs' hold side
-lies inside the bounds of section 11.5 at every corner. The delay line of
-the register tree grows by the lead, since the tile pins cannot come earlier
-than the trunk; the top's registers then come later, and the tiles stay
-where the trunk puts them.
+the fast corner midway between the mean arrivals of the two groups, less the
+tile's insertion to its last registers (218.6 ps, the fast view's
+``max_clock_tree_path``), so that hold has the same room in both
+directions. The tile's reference register, the register nearest the mean,
+arrives about 211 ps after the pin at FF, so it sits about 7 ps before the
+midway point (design review C-17).
 
 A target 20 ps ahead of the feeding column stage alone (top run 23)
 lengthened the delay line by one cell, moved the mean register arrival, from
 which the port budgets count, 31 ps later at SS, and left the west inputs
-94 ps short of setup after global route.
+94 ps short of setup after global route. A lead of 90 ps on the midway
+target (``TOP_TILE_CLOCK_ADJUST``, top run 28) lengthened the delay line from
+7 to 14 cells; with that build's new placement the register tree missed the
+clock-pin slew and the port skew, and the lead is not used (section 11.5).
 
 11.4 Banks
 --------------------------------------------------------------------------------
@@ -1349,12 +1346,13 @@ The top register takes the other derate. No reconvergence credit is taken
 for the clock path that both share, so each figure carries 5% of that path
 on both sides. ``make flat-timing`` measures the skew over the top registers
 of the worst setup and hold path to each interface endpoint, at every
-corner, and judges it against the bounds below. It also judges setup and
-hold slack at every endpoint of the flat design, the interface ones
-included: a bound on skew implies flat slack only where the top's path is
-no longer than the one the bound assumes (design review C-16). It reads the name of the
+corner, and judges it against the bounds below. It reads the name of the
 tile's reference register at each corner and mode from the constraints that
-the tile's sign-off applied, and fails where they are missing.
+the tile's sign-off applied, and fails where they are missing. It also
+judges setup and hold slack at every endpoint of the flat design, the
+interface ones included: a bound on skew implies flat slack only where the
+top's path is no longer than the one that the bound assumes (design review
+C-16).
 
 ========= ====== ====== ========== ==========================================
 Direction Side   Corner Bound      Derivation
@@ -1365,7 +1363,7 @@ In        Hold   SS     <= +48.4   The tile takes an input no earlier than
                                    early clock to QN into 1 fF, 68.4 ps.
 In        Hold   TT     <= +25.1   Clock to QN 45.1 ps
 In        Hold   FF     <= +11.6   Clock to QN 31.6 ps
-In        Setup  every  >= -261    The 480 ps input budget holds 261 ps
+In        Setup  every  >= -81     The 300 ps input budget holds 81 ps
                                    beyond the top's 219 ps column path.
 Out       Setup  every  <= +118    The 300 ps output budget holds 118 ps
                                    beyond the top's 182 ps capture path.
@@ -1379,44 +1377,49 @@ The top's column path of 219 ps at SS is clock to QN of SDFHx1 into 2 fF
 the SDFHx1 setup of 46 ps and 9 ps of derate.
 
 Until commit eb7974f the skew was taken at the tile's own registers, with
-the tile's internal part derated as the flat check takes it, and bounds
-with 5 ps taken off for pin registers before the mean. That measure counts
+the tile's internal part derated as the flat check takes it, and the hold
+bounds took 5 ps off for pin registers before the mean. That measure counts
 the tile's internal 5% twice, once in the skew and once in the tile's own
-sign-off: at FF the clock of ``u_pack.snap_index[36]``, a register near
-the mean, arrives at 195.6 ps early and 226.8 ps late in the tile's own
-timing (tile run 8), a spread of 31.2 ps. On the build of
-top run 26 it read the inputs' hold side up to +113.8 ps at FF, and the
-reference measure reads +74.0 ps (``runs/etc_top/run26_flat_reference.txt``).
-No tap setting met the former bounds with the former 300 ps input budget,
-since the derate spread and the pairs' spread left no window at SS.
+sign-off: at FF the clock of ``u_pack.snap_index[36]``, a register near the
+mean, arrives at 195.6 ps early and 226.8 ps late in the tile's own timing
+(tile run 8), a spread of 31.2 ps. The change had a review on the
+requirements and the changed plan (design review C-15 to C-18), which found
+the measure and its bounds sound.
 
-The input budget is 480 ps, raised from 300 ps as design review C-1
-proposes: at SS the inputs' setup side needs room for the lead of section
-11.3. The tile keeps 925 - 30 - 480 = 415 ps from its reference for a pin
-path. Its tightest, ``feed_valid`` to the enable of the pin-register gate,
-had 207.1 ps of setup slack at SS under the 300 ps budget (tile run 8).
-``scan_en`` keeps 300 ps: it is held in ``func`` and its buffer tree is
-sized to that budget. The hold side keeps ``-min`` 20 ps, and the outputs
-keep 300 ps.
+On the build of record (tile run 8, top run 26), measured at the reference
+(``runs/etc_top/run26_flat_reference.txt``), the inputs' hold side reaches
++74.0 ps at FF, +101.1 ps at TT and +148.2 ps at SS against +11.6, +25.1
+and +48.4 ps, and the outputs' setup side +138.9 ps at SS against +118 ps;
+the inputs' setup side holds at -42.9 ps or more. Measured the former way
+the inputs' hold side read +113.8 ps at FF. Every tile's inputs fail their
+hold-side bound at every corner, and the check fails.
 
-On run 26's layout, measured at the reference, the inputs' hold side
-reaches +74.0 ps at FF, +101.1 ps at TT and +148.2 ps at SS, against
-+11.6, +25.1 and +48.4 ps, and the outputs' setup side +138.9 ps at SS
-against +118 ps; the lead of section 11.3 moves the tiles' references
-earlier. A trial with an 80 ps lead from run 26's placement (top run 27),
-judged at global route with estimated parasitics (``make
-flat-timing-grt``) and corrected tile by tile by the gap between run 26's
-own global route and its sign-off (``scripts/flat_predict.py``), predicted
-at most -0.7 ps at FF, +1.7 ps at TT and +6.9 ps at SS on the inputs' hold
-side, an input setup-side skew of at least -204.4 ps at SS, 47.0 ps of
-input setup slack at SS and the outputs' setup side at most -1.4 ps. The
-build uses 90 ps, which moves each of these by about 10 ps at FF and 18 ps
-at SS.
+A fourth attempt to close it (``runs/etc_top/run28.rst``) raised the tile's
+input budget to 480 ps, as design review C-1 proposes, and led the tile
+clock pins by 90 ps on the midway target of section 11.3:
+
+- A trial of the lead from run 26's placement (top run 27), judged at
+  global route with estimated parasitics (``make flat-timing-grt``) and
+  corrected tile by tile by run 26's own gap between global route and
+  sign-off (``scripts/flat_predict.py``), predicted every bound met.
+- The build (tile run 10, top run 28) did not sign off. The tile missed hold
+  by 0.148 ps at SS on ``feed_valid`` to ``handoff$_DFF_P_/D``: the flow and
+  sign-off count the budgets from reference registers 17.3 ps apart at SS,
+  since the flow loads both corners in one session (tile runs 11 and 12).
+  The top's new placement gave a register tree that missed the port skew
+  (131.1 ps at SS) and the clock-pin slew (142.3 ps at TT), and widened the
+  pairs' spread within a tile to up to 96.1 ps at FF; the inputs' hold side
+  still reached +44.9 ps at FF and +176.9 ps at SS, and the outputs took
+  hold cells that cost five output paths their setup at SS.
+
+The budget change and the lead are therefore not adopted; the tile's budgets
+stay at 300 ps and ``-min`` 20 ps, and the tap target at the midway point.
+The check stays open (``signoff/pending``).
 
 The top's share of each interface path is also reported, in the terms of
 the tile's port budgets and from the same tile time (figures, not judged;
 ``scripts/flat_timing.tcl``, proc ``top_share``): the latest input arrival
-against 480 ps, the earliest input change against 20 ps, and the output's
+against 300 ps, the earliest input change against 20 ps, and the output's
 latest use against 300 ps. On the hold side the top repairs against the
 tile's views, which carry each pin's real hold requirement and not the
 20 ps budget, so a share below 20 ps can hold in flat timing; the skew

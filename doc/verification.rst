@@ -572,8 +572,12 @@ are listed below.
      - The final netlists of both levels linked flat in ``sta`` with each
        level's extracted parasitics, at the slow, typical and fast corners
        in both modes. Setup and hold over every endpoint, and the skew of
-       each interface register pair, taken with its check's derates,
-       against the bounds of specification section 11.5. The port budgets
+       each interface register pair, taken at the tile's reference register
+       as the tile's own sign-off takes it and with the flat check's derate
+       up to the tile's clock entry, against the bounds of specification
+       section 11.5; the reference's name comes from the constraints that
+       the tile's sign-off applied, and a session fails without them. The
+       port budgets
        count from the register nearest the mean arrival of the top's own
        registers, leaving out the tiles and the banks, as the top's
        sign-off does. The clock gates' Liberty is read without the
@@ -586,8 +590,14 @@ are listed below.
        the build of record at 94f1521; the same figures on the build of top
        run 25): setup +6.1, +134.9 and +183.5 ps and hold
        +19.2, +3.2 and +1.3 ps at SS, TT and FF, equal to sign-off's, with
-       all 29,925 registers timed in both modes; the inputs' hold-side skew
-       +50.6 to +113.8 ps at FF against +6.6 ps. Before 94f1521 the shift
+       all 29,925 registers timed in both modes; measured at the tile's
+       reference register, the inputs' hold-side skew reaches +74.0 ps at
+       FF against +11.6 ps (``runs/etc_top/run26_flat_reference.txt``).
+       ``make flat-timing-selftest`` adds a tile sign-off folder without
+       its applied constraints, which must fail. The self-test, run with
+       this commit's scripts on run 26's build (its ``FLAT_*`` paths set to
+       that build), reads ``SELFTEST PASS``: each of its five cases fails
+       as it must. Before 94f1521 the shift
        sessions timed 555 of the 29,925 registers, and hold read -0.03 ps
        at FF in shift at ``u_outq.count_q[4]``.
    * - Utilization

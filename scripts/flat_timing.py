@@ -43,7 +43,7 @@ MODES = ("func", "shift")
 #                        after its early clock to QN into 1 fF: 68.4, 45.1
 #                        and 31.6 ps at SS, TT and FF. Highest: clock to QN
 #                        less 20 ps.
-#   in, setup, lowest    the input budget of 480 ps holds 261 ps beyond the
+#   in, setup, lowest    the input budget of 300 ps holds 81 ps beyond the
 #                        219 ps of the top's column path at SS.
 #   out, setup, highest  the output budget of 300 ps holds 118 ps beyond the
 #                        182 ps of the top's capture path at SS.
@@ -51,17 +51,17 @@ MODES = ("func", "shift")
 #                        outputs and holds it with its own hold cells.
 SKEW_BUDGET = {
     ("in", "hold"):   {"slow": (None, 48.4), "typ": (None, 25.1), "fast": (None, 11.6)},
-    ("in", "setup"):  {"slow": (-261.0, None), "typ": (-261.0, None), "fast": (-261.0, None)},
+    ("in", "setup"):  {"slow": (-81.0, None), "typ": (-81.0, None), "fast": (-81.0, None)},
     ("out", "setup"): {"slow": (None, 118.0), "typ": (None, 118.0), "fast": (None, 118.0)},
     ("out", "hold"):  {"slow": (None, None), "typ": (None, None), "fast": (None, None)},
 }
 
 
 # The tile's port budgets in the terms of the top's share of an interface
-# path (flat_timing.tcl, proc top_share): the 480 ps input and 300 ps output
+# path (flat_timing.tcl, proc top_share): the 300 ps input and output
 # budgets, and on the input's hold side the 20 ps of -min
 SHARE_BUDGET = {
-    ("in", "setup"): "<= 480",
+    ("in", "setup"): "<= 300",
     ("in", "hold"): ">= 20",
     ("out", "setup"): "<= 300",
 }

@@ -377,7 +377,7 @@ foreach tile $tiles {
 # pair as proc pair_skew takes it (its reference register, tile late or
 # early):
 #   in, setup   latest arrival at the first cell inside the tile less the
-#               tile's early time; the tile's input budget is 480 ps
+#               tile's early time; the tile's input budget is 300 ps
 #   in, hold    earliest change at the output of the last cell outside the
 #               tile less the tile's late time; the tile takes an input no
 #               earlier than 20 ps after its reference

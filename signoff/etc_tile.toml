@@ -31,18 +31,16 @@ sdc  = ["constraints/etc_tile.sdc"]
 # ------------------------------------------------------------------------------
 # Port budgets
 # ------------------------------------------------------------------------------
-# Derived in constraints/etc_tile.sdc and the specification (section 11.5,
-# Interface budget): 480 ps for the top's share of a cycle on the data
-# inputs, 300 ps on scan_en and the outputs, and on the hold side 20 ps for
-# inputs, within the column register's clk to QN. The top's interface skew
-# against these budgets is judged by make flat-timing.
+# Derived from the top's column registers in constraints/etc_tile.sdc: 300 ps
+# for the top's share of a cycle each way, and on the hold side 20 ps for
+# inputs, the column register's clk to QN at FF less the interface skew.
 [[timing.port]]
 name     = "clk_core"
 driver   = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "rst_n"
-input_ns  = [0.02, 0.480]
+input_ns  = [0.02, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
@@ -52,17 +50,17 @@ driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "feed_valid"
-input_ns  = [0.02, 0.480]
+input_ns  = [0.02, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "feed_data*"
-input_ns  = [0.02, 0.480]
+input_ns  = [0.02, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]
 name      = "feed_addr*"
-input_ns  = [0.02, 0.480]
+input_ns  = [0.02, 0.300]
 driver    = "BUFx2_ASAP7_75t_R"
 
 [[timing.port]]

@@ -90,10 +90,7 @@ export SETUP_SLACK_MARGIN     = 0
 
 # Sign-off read hold 6 ps under the flow's margin in run 4 (+0.2 ps at FF
 # against 6), and flat timing reads a block's hold another 4 to 6 ps lower.
-# With the 480 ps input budget, setup repair speeds up feed_valid's fanout,
-# and sign-off read the hold of feed_valid to handoff$_DFF_P_/D at -0.15 ps
-# at SS against the flow's 12 ps (tile run 10, stopped): 18 ps.
-export HOLD_SLACK_MARGIN      = 18
+export HOLD_SLACK_MARGIN      = 12
 
 # -----------------------------------------------------------------------------
 # Global route

@@ -137,20 +137,9 @@ export HOLD_SLACK_MARGIN      = 10
 # post_cts.tcl reads from the tile's fast view, plus TOP_TILE_CLOCK_ADJUST
 # ps. Chain lengths are corrected by measured arrival in up to
 # TOP_CLOCK_ROUNDS rounds.
-#
-# TOP_TILE_CLOCK_ADJUST puts each tile's reference register 90 ps ahead of
-# the midway point at the fast corner, inside the interface bounds of the
-# specification (section 11.5) at every corner. On top run 26's layout the
-# inputs' hold-side skew, measured at the tile's reference, reached +75.0 ps
-# at FF against a bound of +11.6 ps. A trial at 80 ps from run 26's placement
-# (global route, estimated parasitics, corrected by the gap between run 26's
-# own global route and its sign-off parasitics) predicts +0.3 ps at FF, an
-# input setup-side skew of -204.4 ps at SS against -261 ps, and 47 ps of
-# input setup slack at SS; 90 ps moves each of these by 10 ps at FF and
-# about 18 ps at SS.
 export TOP_BANK_LEAD          = 25
 export TOP_CLOCK_REACH        = 160
-export TOP_TILE_CLOCK_ADJUST  = 90
+export TOP_TILE_CLOCK_ADJUST  = 0
 export TOP_CLOCK_ROUNDS       = 4
 
 # The register tree's delay line after the trunk's split is sized so that

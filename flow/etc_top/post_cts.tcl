@@ -26,9 +26,8 @@
 #         The last buffer of each chain then takes the size whose arrival
 #         lies nearest the target.
 #
-# The target follows the interface budget of the specification (section
-# 11.5, Interface budget): TOP_TILE_CLOCK_ADJUST sets the tile's reference
-# register ahead of the midway point, inside the bounds at every corner.
+# The target follows the architecture's clock plan: top and tile registers
+# at the interface meet within 10 ps either way at the fast corner.
 
 source $::env(FLOW_COMMON)/repair.tcl
 source $::env(FLOW_COMMON)/clock_leaf.tcl

@@ -70,6 +70,8 @@ slack (-36.0 ps at ``u_tile6/buffer_address[16]``); corrected, both pass.
 The lead meets every interface bound in the prediction, with the least
 margin on the inputs' hold side at FF (12.3 ps) and on input setup slack at
 SS (47.0 ps). A lead of 90 ps moves both by about 10 ps at FF and 18 ps at
-SS: 22 ps of margin at FF and about 29 ps of input setup slack at SS. The
-build of record (tile run 10, top run 28) uses 90 ps. The predictions carry
-the gap of one build to another and are estimates; top run 28 measures.
+SS: 22 ps of margin at FF and about 29 ps of input setup slack at SS. Tile
+run 10 and top run 28 build the change with 90 ps (``runs/etc_top/run28.rst``).
+The predictions carry the gap of one build to another and are estimates:
+top run 28's new placement gave a different register tree, and its figures
+missed the prediction.

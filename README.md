@@ -26,7 +26,7 @@ handoff` come from run 25's build and hold for run 26 by that identity.
 | `clk_core` setup at SS, 0.925 ns | slack >= 0 | +14.3 ps | +6.1 ps | tile run 8, top run 26 (sign-off) |
 | Hold, every corner | slack >= 0 | +7.0 ps | +19.2 ps (SS), +3.2 ps (TT), +1.3 ps (FF) | tile run 8, top run 26 (sign-off) |
 | Clocks: slew at TT, port skew | slew <= 60 ps; port registers within 46.25 ps of the mean | met (24.5 ps) | met: slew 59.4 ps; port skew 41.9 ps at SS | tile run 8, top run 26 (sign-off) |
-| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +6.1 ps (SS), +134.9 ps (TT), +183.5 ps (FF); hold +19.2, +3.2, +1.3 ps (SS, TT, FF) in `func` and `shift`, equal to sign-off's; 29,925 of 29,925 registers timed; interface skew fails: inputs' hold side +50.6 to +113.8 ps at FF against +6.6 ps (`signoff/pending`) | top run 26, `make flat-timing` |
+| Flat timing across both levels | slack >= 0; interface skew within the tile's port budgets | - | setup +6.1 ps (SS), +134.9 ps (TT), +183.5 ps (FF); hold +19.2, +3.2, +1.3 ps (SS, TT, FF) in `func` and `shift`, equal to sign-off's; 29,925 of 29,925 registers timed; interface skew fails: measured at the tile's reference register, inputs' hold side up to +74.0 ps at FF against +11.6 ps (`signoff/pending`) | top run 26, `scripts/flat_timing.py` at this commit (`runs/etc_top/run26_flat_reference.txt`) |
 | Throughput | >= 0.5 pixel per cycle | - | 0.5077 (`FIGURE pixels_per_cycle`) | top run 26 (sign-off) |
 | SLVT share of all placed cells | <= 32% | 14.16% | 12.68% of 206,684 cells, every tile copy counted | tile run 8, top run 26, `make slvt-share` |
 | Static IR drop per rail | tile 1.0%, top 2.0%, 3% in all | 0.27% | 1.02% (7.11 mV), worst rail; 1.29% or less with the tile's 0.27% added | tile run 8, top run 26 (sign-off) |
@@ -114,7 +114,12 @@ in `runs/`; run 26 and its build are in `runs/etc_top/run26.rst`, run 25 in
 `SIGNOFF PASS` at both levels, in modes `func` and `shift`. Flat timing
 across both levels meets setup and hold at every corner in both modes and
 reads sign-off's worst slack; it fails on interface skew alone (below and
-`signoff/pending`).
+`signoff/pending`). The flow and sign-off files at this commit are those
+of 94f1521; later commits change the flat-timing script (interface skew at
+the tile's reference register, eb7974f), add `make flat-timing-grt` and
+`scripts/flat_predict.py`, and record tile runs 10 to 12 and top runs 27
+and 28, a fourth attempt at the interface skew that did not sign off and
+is not adopted (`runs/etc_top/run28.rst`).
 
 RTL freeze: the RTL is frozen at commit 43c9113, the last commit that
 changed `rtl/`. A later RTL change cites a report, a review finding or a
@@ -166,28 +171,40 @@ Closed:
 - Hand-off views (top run 25): `make handoff` writes the top's GDS, LEF, Liberty at SS,
   TT and FF (supplies as `pg_pin`), netlists, SPEF and SDC, and reads each
   back; each check fails on a damaged view (`make handoff-selftest`).
+- Interface skew is measured at the tile's reference register, the one its
+  port budgets count from, with the tile's internal derate counted once
+  (eb7974f; design review C-15 to C-18 found the measure sound).
 - The project's own measurements, each seen to fail on a broken input: flat
-  timing with derated interface skew and untimed registers, clock report, scan flush, four-state
+  timing with derated interface skew, untimed registers and a missing tile
+  reference, clock report, scan flush, four-state
   reset, SLVT share, power ratios, floorplan targets at both levels, bump
   field, worst-path excerpts, hand-off read-back.
 
 Open:
-- Interface skew (design review C-1, C-2, C-9 to C-14; top run 26): the
-  tiles' input pairs sit at +50.6 to +113.8 ps on the hold side at FF
-  against +6.6 ps (+107.0 to +223.4 ps at SS against +43.4 ps), the setup
-  side reaches -83.6 ps at SS against -81 ps, and the outputs' setup side
-  +203.8 ps against +118 ps. Cause: the tiles' branch and the register tree
-  part next to the clock port, so 5% on both branches adds 98 to 104 ps at
-  SS and 53 to 57 ps at FF to each input pair, and the bounds of
-  specification section 11.5 leave no midway skew that meets both sides of
-  any input pair at any corner. The top's share of the interface paths
-  reaches 479.5 ps on the inputs and 594.4 ps on the outputs at SS against
-  the tile's 300 ps, and every such path keeps positive flat slack. A
-  proposed budget went to review (C-10 to C-14) and is not adopted; tile
-  run 9 (trial) at its budgets costs about 1,300 cells a tile copy and does
-  not close (setup -50.7 ps, hold -45.1 ps in the flow). Six runs (19, 22,
-  23, 24, 25, 26) have not closed the item; it stays in `signoff/pending`
-  under the milestone's rule for a class that three attempts fail to close.
+- Interface skew (design review C-1, C-2, C-9 to C-18; top run 26): measured
+  at the tile's reference register, the tiles' inputs reach +74.0 ps on the
+  hold side at FF against +11.6 ps (+101.1 ps at TT against +25.1 ps,
+  +148.2 ps at SS against +48.4 ps), and three tiles' outputs +138.9 ps on
+  the setup side at SS against +118 ps. Cause: the tiles' branch and the
+  register tree part next to the clock port, so 5% on both branches adds
+  most of an insertion's derate to each pair, and one tile's pairs spread
+  by 26 to 52 ps at FF. Four attempts have not closed it: tap tuning
+  (runs 19 to 26), a proposed budget (C-10 to C-14, tile run 9), and a
+  480 ps input budget with a 90 ps tile-clock lead (tile runs 10 to 12, top
+  runs 27 and 28, `runs/etc_top/run28.rst`). The last predicted every bound
+  met at global route, but its build did not sign off: the tile missed hold
+  by 0.148 ps at SS on `feed_valid` to `handoff`, the top's new register
+  tree missed port skew (131.1 ps at SS) and clock-pin slew (142.3 ps at
+  TT), and the inputs' hold side still reached +44.9 ps at FF. It stays in
+  `signoff/pending` under the milestone's rule for a class that three
+  attempts fail to close.
+- The top's register tree moves with each placement: run 26's tree meets
+  the clock-pin slew by 0.6 ps and the port skew by 4.4 ps, and top run
+  28's placement broke both.
+- The flow and sign-off count the tile's port budgets from different
+  reference registers (the flow loads both corners in one session; 17.3 ps
+  apart at SS in tile run 11), which the tile's flow does not yet allow
+  for.
 - Clock-pin slew at TT: 59.4 ps against 60 ps at the top.
 - Five mutant survivors are caught only by the tile harness, which `signoff`
   does not run (`doc/verification.rst`, section 4.1).
