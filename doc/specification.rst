@@ -1405,7 +1405,8 @@ clock pins by 90 ps on the midway target of section 11.3:
 - The build (tile run 10, top run 28) did not sign off. The tile missed hold
   by 0.148 ps at SS on ``feed_valid`` to ``handoff$_DFF_P_/D``: the flow and
   sign-off count the budgets from reference registers 17.3 ps apart at SS,
-  since the flow loads both corners in one session (tile runs 11 and 12).
+  since the flow loads both corners in one session (tile run 11); with the
+  flow's input ``-min`` at 0 ps the tile closes (tile run 12).
   The top's new placement gave a register tree that missed the port skew
   (131.1 ps at SS) and the clock-pin slew (142.3 ps at TT), and widened the
   pairs' spread within a tile to up to 96.1 ps at FF; the inputs' hold side

@@ -19,6 +19,7 @@ tile    8    sign-off (PASS) +14.3 ps   0           +7.0 ps   0        0     64.
 tile    9    finish (trial)  -50.7 ps   -2,029.5 ps -45.1 ps  0        n/a   66.3%        5,097.9 um2
 tile    10   sign-off (FAIL) +16.4 ps   0           -0.1 ps   0        0     64.2%        5,097.9 um2
 tile    11   sign-off (FAIL) +12.0 ps   0           -1.5 ps   0        0     65.1%        5,097.9 um2
+tile    12   sign-off (FAIL) +8.7 ps    0           +14.0 ps  0        0     65.4%        5,097.9 um2
 top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
 top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
@@ -47,9 +48,11 @@ budget at 480 ps and a 90 ps tile-clock lead, described in
 ``runs/etc_top/run27.rst`` (trial from run 26's placement, judged at global
 route) and ``runs/etc_top/run28.rst``; none signs off, and their flow
 changes are not adopted. Tile runs 10 and 11 miss hold at SS (their hold
-column gives the SS figure), tile run 12 is the tile alone with the
-flow's input ``-min`` at 0 ps, and top run 29 was stopped at its tree step
-when tile run 11 failed. They repeat tile run 7 and top run
+column gives the SS figure). Tile run 12 is the tile alone with the flow's
+input ``-min`` at 0 ps: it fails only ``record``, the comparison with tile
+run 8's row of ``runs/signoff.csv`` (wire length 85,915 um against
+82,628 um). Top run 29 was stopped at its tree step when tile run 11
+failed. They repeat tile run 7 and top run
 25 file for file; only the flat-timing script changed. Tile run 9 is a trial
 of a proposed interface budget (``runs/etc_tile/run9.rst``), with the flow's
 figures at 4 threads; its detailed route is not checked by sign-off. Tile

@@ -53,6 +53,20 @@ budgets of the flow and of sign-off count from clocks 17.3 ps apart.
 Tile run 12 has the flow take the inputs' ``-min`` as 0 ps, 20 ps harder than
 sign-off's budget (commit a825395). Its result is in section 5.
 
+========================== ============ ============ ============ ============
+Figure                     Tile run 8   Tile run 10  Tile run 11  Tile run 12
+========================== ============ ============ ============ ============
+Input ``-max`` / ``-min``  300 / 20 ps  480 / 20 ps  480 / 20 ps  480 / 20 ps
+Flow's hold margin /       12 / 20 ps   12 / 20 ps   18 / 20 ps   18 / 0 ps
+input ``-min``
+Sign-off setup (SS)        +14.3 ps     +16.4 ps     +12.0 ps     +8.7 ps
+Sign-off hold, worst       +7.0 ps      -0.148 ps    -1.524 ps    +14.0 ps
+                                        (SS)         (SS)         (FF)
+Placed cells               22,815       22,815       23,228       23,402
+Utilization (sign-off)     64.2%        64.2%        65.1%        65.4%
+Checks failed              none         slack        slack        record
+========================== ============ ============ ============ ============
+
 3 The top
 ================================================================================
 
@@ -124,7 +138,14 @@ and five output paths into the output queue miss setup at SS by up to
 5 Tile run 12
 ================================================================================
 
-See the addendum below.
+``make signoff-tile`` at a825395 (05:36 to 06:51 UTC, 6 threads and 6 jobs)
+gives ``SIGNOFF FAIL`` on ``record`` alone: 27 checks pass, ``slack``
+among them (setup +8.7 ps at SS, hold +14.0 ps at FF and +46.1 ps at SS).
+``record`` compares the figures with tile run 8's row, and the wire length
+(85,915 um) lies beyond its 2% of 82,628 um. Hold repair at the tree step
+inserted 611 buffers (+1.9% of cell area) for the 20 ps. The tile thus
+closes at the 480 ps budget once the flow allows for the reference
+registers' gap; its views were not used by a top.
 
 6 What it decides
 ================================================================================
@@ -141,4 +162,5 @@ again. The attempt shows two causes that a fifth needs to address:
   with the tile's new views, broke both, and widened the pairs' spread more
   than the lead moved their means.
 - The flow and sign-off count the tile's port budgets from different
-  reference registers (section 2).
+  reference registers (section 2); tile run 12 shows that a flow margin of
+  20 ps on the inputs' ``-min`` closes the tile at 480 ps.

@@ -203,8 +203,9 @@ Open:
   28's placement broke both.
 - The flow and sign-off count the tile's port budgets from different
   reference registers (the flow loads both corners in one session; 17.3 ps
-  apart at SS in tile run 11), which the tile's flow does not yet allow
-  for.
+  apart at SS in tile run 11). Tile run 12, with the flow's input `-min` at
+  0 ps (commit a825395, not in this commit's flow), closes every check of
+  the tile at a 480 ps input budget but `record`.
 - Clock-pin slew at TT: 59.4 ps against 60 ps at the top.
 - Five mutant survivors are caught only by the tile harness, which `signoff`
   does not run (`doc/verification.rst`, section 4.1).
