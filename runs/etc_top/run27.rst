@@ -22,7 +22,7 @@ registers that feed them.
 ========================== ===================== =====================
 Figure                     Top run 26            Top run 27 (trial)
 ========================== ===================== =====================
-Lead (``TOP_TILE_CLOCK_ADJUST``) 0 ps            80 ps
+Tap target lead            0 ps                  80 ps
 Delay line                 7 x BUFx8             12 x BUFx8
 Bank targets at SS         776.0 to 830.5 ps     924.2 to 978.7 ps
 Hold cells at global route 1,894                 3,185

@@ -20,14 +20,15 @@ reference and its bounds stay.
 ================ ========= =================================================
 Run              Commit    What ran
 ================ ========= =================================================
-Tile run 10,     c94e311   ``make signoff-record``, 02:52 to 06:40 UTC. The
+Tile run 10,     c94e311   ``make signoff-record``, 03:01 to 06:27 UTC. The
 top run 28                 tile's sign-off failed; the top's flow, ECO
                            stages and sign-off ran to the end, flat timing
                            by hand afterwards (``make flat-timing`` does not
                            run once a sign-off fails).
 Tile run 11,     88d5851   ``make signoff-record`` with the tile's hold margin
-top run 29                 at 18 ps. The tile's sign-off failed; the top was
-                           stopped at its tree step.
+top run 29                 at 18 ps, from 04:29 UTC. The tile's sign-off
+                           failed; the top was stopped at its tree step at
+                           05:36.
 Tile run 12      a825395   ``make signoff-tile``: the tile alone, with the
                            flow's input ``-min`` at 0 ps.
 ================ ========= =================================================
