@@ -87,8 +87,10 @@ Port skew (SS)             41.9 ps               131.1 ps (limit 46.25)
 Clock-pin slew (TT)        59.4 ps               142.3 ps (limit 60)
 ========================== ===================== =====================
 
-Hold cells are instances named ``hold*``. The top's placement differs from
-run 26's, since the tile's views changed, and its register tree with it:
+Hold cells are instances named ``hold*``. Sign-off's verdicts and checks
+of both levels are in ``run28_signoff.txt``, and tile run 12's in
+``run28_tile12_signoff.txt``. The top's placement differs from run 26's,
+since the tile's views changed, and its register tree with it:
 
 - At global route, setup missed by 89.6 ps from ``u_core_reset_sync.rst_n``
   to the enable of ``u_stager.g_pins[0].u_write_cg``: the reset's buffer

@@ -64,7 +64,8 @@ those parasitics (`make top-eco`, variant `eco`), that result is
 extracted, the Vt-swap stage runs on it (`make top-eco-vt`, variant
 `eco_vt`), and `eco_vt` is signed off. The project's own measurements run
 last (`make flat-timing clock-report checks`, each run even when one
-before it fails). Both sign-off runs compare their figures with
+before it fails), once both sign-off runs have passed; after a failed
+sign-off they are run by hand (top run 28). Both sign-off runs compare their figures with
 `runs/signoff.csv`; `make signoff-record` writes them instead. Tile run 8
 and top run 26 are one such build on an empty `build/`, at commit 94f1521,
 with no file changed while it ran. It took 3 h 27 min on 8 threads for
