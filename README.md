@@ -50,7 +50,8 @@ bench, mutants, coverage) in one run, takes the tile through global
 placement with its early sign-off, floorplan check and the check's
 self-test, writes the placed tile's abstract, and synthesizes the top for
 its early sign-off. It ends with a line `ci: N passed, N failed`, and took
-22 minutes on a fresh clone at commit f4c24de.
+23 minutes on a fresh clone at commit 7922920 (12 of 12 steps; later
+commits change only run records and documents).
 
 Every result rebuilds from a clean checkout with one command:
 
