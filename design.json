@@ -66,8 +66,8 @@
       "+test=reset_core",
       "+test=reset_apb",
       "+test=resets",
-      "+test=corners",
-      "+test=lone"
+      "+test=lone",
+      "+test=reset_race"
     ]
   },
   "spec": "doc/specification.rst",

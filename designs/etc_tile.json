@@ -46,7 +46,8 @@
     "timescale": "1ns/1ps",
     "instance": "dut.u_tile0",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=corners"
     ]
   },
   "spec": "doc/specification.rst",

@@ -159,6 +159,28 @@ module etc_stager
   assign framing_error = in_valid & in_error;
 
   // ---------------------------------------------------------------------------
+  // PITCH of the next bin, from the cycle of its ENABLE decision
+  // ---------------------------------------------------------------------------
+  // ready_next takes config_enable in cycle t and beat 0 is accepted in cycle
+  // t + 1 at the earliest. pitch_q takes config_pitch in every cycle in which
+  // the next beat is a beat 0, so at the accept it holds the PITCH of cycle t,
+  // from the same transfer as the ENABLE that let the beat in. It holds from
+  // the accept of beat 0 until the slot takes it.
+  logic        pitch_clk;
+  logic [23:0] pitch_q;
+
+  etc_cg u_pitch_cg (
+    .clk         (clk_core),
+    .enable      (boundary_next | ~rst_n),
+    .test_enable (scan_en),
+    .gated_clk   (pitch_clk)
+  );
+
+  always_ff @(posedge pitch_clk) begin
+    pitch_q <= config_pitch;
+  end
+
+  // ---------------------------------------------------------------------------
   // Bin base and PITCH per slot, sampled on beat 0
   // ---------------------------------------------------------------------------
   logic [3:0]       slot_clk;
@@ -181,7 +203,7 @@ module etc_stager
 
     always_ff @(posedge slot_clk[s]) begin
       base  <= in_user;
-      pitch <= config_pitch;
+      pitch <= pitch_q;
     end
 
     assign slot_base[s]  = base;

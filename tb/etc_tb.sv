@@ -1319,6 +1319,74 @@ module etc_tb;
     final_checks(0, pitch_copy);
   endtask
 
+  // ---------------------------------------------------------------------------
+  // presetn alone against beat 0 of the next bin, cycle by cycle
+  // ---------------------------------------------------------------------------
+  // Rule: a bin takes ENABLE and PITCH from one control transfer. Beat 0 is
+  // offered in each clk_core cycle around the arrival of presetn's reset
+  // values, so the bin either waits for ENABLE or starts with the old PITCH.
+  task automatic test_reset_race();
+    int pitch_old;
+    int pitch_new;
+    int next_bin;
+    int first_beat;
+    int started;
+    int held;
+
+    cycle_limit  = 150000;
+    garbage_idle = 1'b1;
+    ready_mode   = READY_ALWAYS;
+    in_gap       = 1;
+    load_case("reset");
+    require_plain_bins();
+    stream_len = 0;
+    beat_limit = 0;
+    next_bin   = 0;
+    started    = 0;
+    held       = 0;
+
+    for (int offset = 0; offset < 24; offset++) begin
+      phase = $sformatf("beat 0 offered %0d cycles after the release of presetn", offset);
+      wait_blocks(exp_count);
+      pitch_old = 1 + int'(rnd_test() % 32'hFF_FFFE);
+      program_start(pitch_old);
+      wait_core(40);
+
+      // presetn alone at its minimum length, the input at a bin boundary
+      wait (!apb_lock);
+      @(posedge pclk);
+      #(pclk_fraction());
+      apb_reset(APB_RESET_MIN);
+      wait_pclk(2);
+
+      first_beat = stream_len;
+      append_bin(next_bin);
+      next_offer_cycle = core_cycle + longint'(offset);
+      beat_limit = stream_len;
+      wait_core(80);
+
+      if (beat_next > first_beat) begin
+        started++;
+        expect_bin(next_bin, pitch_old);
+      end else begin
+        held++;
+        pitch_new = int'(rnd_test() % 32'h100_0000);
+        expect_bin(next_bin, pitch_new);
+        program_start(pitch_new);
+      end
+      wait_input_done();
+      next_bin = (next_bin + 1) % bin_total;
+    end
+    $display("bins started with the old values %0d, held %0d", started, held);
+    if (started == 0 || held == 0)
+      fail($sformatf("the race was not reached: %0d bins started, %0d held", started, held));
+
+    pitch_new = int'(rnd_test() % 32'h100_0000);
+    program_start(pitch_new);
+    wait_drained();
+    final_checks(0, pitch_new);
+  endtask
+
   // ===========================================================================
   // Main
   // ===========================================================================
@@ -1362,6 +1430,7 @@ module etc_tb;
       "resets":     test_resets();
       "corners":    test_corners();
       "lone":       test_lone();
+      "reset_race": test_reset_race();
       default:      fail($sformatf("unknown test %s", test_name));
     endcase
 

@@ -69,6 +69,15 @@ foreach {corner file} {slow SS fast FF} {
   log_cmd read_spef -corner $corner $::env(ECO_PARASITICS)/$file.spef
 }
 
+# Slew and capacitance repair on the extracted nets, with the flow's margin
+# (SLEW_MARGIN, CAP_MARGIN). Placement's estimate can miss a long net: on
+# top run 31 a BUFx5 of placement's repair (place8988) drove 113 loads at
+# 368.8 ps at SS once extracted, against the 320 ps limit, and sign-off's
+# electrical check failed on 75 pins.
+log_cmd report_check_types -max_slew -max_capacitance -max_fanout -violators
+log_cmd repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) -verbose
+log_cmd report_check_types -max_slew -max_capacitance -max_fanout -violators
+
 # No buffer removal: on the clean build's top (run 24) the first move,
 # UnbufferMove, stopped the incremental global router with GRT-0703 (no
 # route segment at the merged net's pin).
