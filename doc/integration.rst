@@ -65,7 +65,9 @@ Clock        Function mode      Shift mode       Setup       Source
 
 Hold uncertainty is 8 ps on both clocks. Every crossing between the clocks
 lies inside the block, so the chip needs no timing relation between
-``clk_core`` and ``pclk``.
+``clk_core`` and ``pclk``. ``clk_core`` runs at its function-mode period.
+``pclk`` may run slower than 5.0 ns in function mode, and may stop while
+``clk_core`` runs (the Sarcolite-ETC interface, section 1).
 
 ``clk_core`` enters at the north edge at the die's centre, x = 223.452 um
 on M5, in the 9.8 um channel between ``u_tile1`` and ``u_tile2``
@@ -85,14 +87,14 @@ Both resets are active low and asserted asynchronously. Each passes through a
 two-flop synchronizer in each clock domain and releases on the second rising
 edge of its clock after the port rises. The minimum lengths are given below.
 
-=============== ============= ======================== ==========================
-Reset           Own domain    Minimum length           Port timing
-=============== ============= ======================== ==========================
-``rst_core_n``  ``clk_core``  16 ``clk_core`` cycles   At most 925 ps from the
-                                                       port, hold not timed
-``presetn``     ``pclk``      4 ``pclk`` cycles        At most 925 ps from the
-                                                       port, hold not timed
-=============== ============= ======================== ==========================
+=============== ============= ================================ ==========================
+Reset           Own domain    Minimum length                   Port timing
+=============== ============= ================================ ==========================
+``rst_core_n``  ``clk_core``  16 ``clk_core`` cycles and at    At most 925 ps from the
+                              least one ``pclk`` cycle         port, hold not timed
+``presetn``     ``pclk``      4 ``pclk`` cycles                At most 925 ps from the
+                                                               port, hold not timed
+=============== ============= ================================ ==========================
 
 Each reset port reaches only the asynchronous pins of its synchronizers, so
 neither needs a relation to either clock. Either reset may be applied alone,

@@ -23,6 +23,11 @@ Port            Direction Description
 ``presetn``     in        APB reset, active low, asynchronous
 =============== ========= ==================================================
 
+``clk_core`` runs at its ``func`` period. ``pclk`` may run slower than 5.0 ns
+in ``func``. ``pclk`` may stop while ``clk_core`` runs. The core goes on with
+the ``ENABLE`` and ``PITCH`` that it holds, and both crossings resume when
+``pclk`` runs again.
+
 Each reset passes through a two-flop synchronizer in its own domain
 (``etc_reset_sync``). The synchronizer asserts at once and releases on the
 second rising edge after the port rises. The cycles from the port's rise to
@@ -32,17 +37,22 @@ reset in the other domain resets that domain's end of the crossings
 (section 5).
 
 The synchronized reset holds its domain's handshake outputs low from the
-cycle in which the port falls. No transfer completes at a rising edge at which
-the reset port is low.
+cycle in which the port falls. The outputs fall through the synchronizer's
+asynchronous clear, a path that is not timed, so a transfer at the first
+rising edge after the port falls may still complete. It then counts as
+completed before the reset.
 
 The minimum reset lengths are given in the following table.
 
-=============== ======================== =====================================
-Reset           Minimum length           Reason
-=============== ======================== =====================================
-``rst_core_n``  16 ``clk_core`` cycles   Clears the feed and result pipelines
-``presetn``     4 ``pclk`` cycles        Reaches the core's control receiver
-=============== ======================== =====================================
+=============== ================================ =============================
+Reset           Minimum length                   Reason
+=============== ================================ =============================
+``rst_core_n``  16 ``clk_core`` cycles and at    Clears the feed and result
+                least one ``pclk`` cycle         pipelines and the ``pclk``
+                                                 end of both crossings
+``presetn``     4 ``pclk`` cycles                Reaches the core's control
+                                                 receiver
+=============== ================================ =============================
 
 2 Pixel input (AXI4-Stream, ``clk_core``, west edge)
 ================================================================================
@@ -75,7 +85,8 @@ beats in all. Beat b holds row y = b / 8 and beat column k = b mod 8.
   block of it leaves, its slot is freed, ``TLAST_ERRORS`` counts it and the
   sticky flag ``STATUS.TLAST_ERROR`` is set.
 * After beat 255 without ``tlast``, beats are discarded up to and including
-  the next ``tlast``. This also counts one error and drops the bin.
+  the next ``tlast``. This also counts one error and sets ``TLAST_ERROR``
+  when beat 255 arrives without ``tlast``, and drops the bin.
 * After a core reset the next beat is taken as beat 0. A reset in the middle
   of a bin therefore ends in a framing error at the next ``tlast``, and the
   bin after it is aligned again.
@@ -83,12 +94,13 @@ beats in all. Beat b holds row y = b / 8 and beat column k = b mod 8.
 2.3 Flow control
 --------------------------------------------------------------------------------
 
-``s_axis_tready`` is low from the first cycle of a core reset until the core
-holds a valid configuration from the APB side (section 5.3). It is also low
-at a bin boundary while ``CTRL.ENABLE`` is 0, so input stalls and is never
-discarded. A bin that has started is always accepted to its end.
-``s_axis_tready`` also falls while the stager's write buffer or all four bin
-slots are full, and the source then holds its beat.
+``s_axis_tready`` is low from the first cycle of a core reset. It stays low
+until the refresh arrives (section 5.1), and rises one cycle later if
+``ENABLE`` is 1. It is also low at a bin boundary while ``CTRL.ENABLE`` is 0,
+so input stalls and is never discarded. A bin that has started is always
+accepted to its end. ``s_axis_tready`` also falls while the stager's write
+buffer is full, and at a bin boundary while ``STATUS.SLOTS_FULL`` is 1. The
+source then holds its beat.
 
 2.4 Block address
 --------------------------------------------------------------------------------
@@ -155,14 +167,18 @@ Offset   Register         Access Fields
 
 Unused bits read 0. ``ENABLE`` and ``PITCH`` act at the next bin boundary.
 ``STATUS``, ``BLOCKS_OUT`` and ``TLAST_ERRORS`` are snapshots of core state
-and lag it by at most 16 ``pclk`` cycles. Both counters wrap at 2^32.
+and lag it by at most T_STATUS, 16 ``pclk`` cycles. Both counters wrap at
+2^32.
 
 The ``STATUS`` bits have the following meaning:
 
 * ``BUSY`` is 1 while the core holds any beat of a bin or any block that has
-  not yet left on ``m_blk``.
-* ``SLOTS_FULL`` is 1 while all four bin slots are taken, so no new bin can
-  start.
+  not yet left on ``m_blk``, and while it discards beats after a missing
+  ``tlast``.
+* ``SLOTS_FULL`` is 1 while four complete bins wait in the banks, from the
+  ``tlast`` of the fourth until the last block of the oldest has been read
+  from the banks, so no new bin can start. A bin still arriving, or one
+  dropped for framing, does not count.
 * ``TLAST_ERROR`` is set in the core by every bin dropped for framing. A write
   with bit 2 set clears it through the next control transfer (section 5.1).
   Writes to the other bits of ``STATUS`` have no effect.
@@ -200,13 +216,18 @@ data. Each end of both transfers resets with either reset.
   has sent ``ENABLE`` and ``PITCH`` again. ``CTRL`` and ``PITCH`` keep their
   values, and APB accesses complete with no wait state. ``STATUS``,
   ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the first status transfer
-  after the reset.
+  after the reset, which arrives within T_STATUS of the end of the release
+  cycles.
 * ``presetn`` alone returns the APB registers to their reset values and
-  clears ``STATUS.TLAST_ERROR``. The core's control receiver resets with it,
-  and exactly one transfer of the reset values follows, so the core stops
-  taking input at the next bin boundary. Blocks already in the core finish
-  and leave. The counters continue, and their ``pclk`` copies read 0 until
-  the next status transfer.
+  clears ``STATUS.TLAST_ERROR``. The core's control receiver resets with it.
+  Exactly one transfer of the reset values follows, and the core holds them
+  within T_CTRL of the end of ``presetn``'s release cycles (the Sarcolite-ETC
+  specification, section 8.3). The core then stops taking input at the next
+  bin boundary. Blocks already in the core finish and leave. The counters
+  continue, and their ``pclk`` copies read 0 until the first status transfer
+  after the reset, which arrives within T_STATUS of the end of the release
+  cycles. A framing error while the ``clk_core`` copy of ``presetn`` is
+  active is counted in ``TLAST_ERRORS`` but does not set ``TLAST_ERROR``.
 
 5.4 Requests that meet
 --------------------------------------------------------------------------------
@@ -286,10 +307,11 @@ blue in 23:16.
 * ``feed_ready`` is low from the second cycle after a cycle with
   ``feed_valid`` high at the pins, and rises again when the input buffer is
   free. It is low during reset.
-* An idle tile starts a block a fixed number of cycles after the hand-off.
-  A busy tile starts its buffered block exactly 512/L cycles after the
-  current one started. Each result leaves on ``res_valid`` a fixed number of
-  cycles after its block started, so the start times and the results of one
-  tile, and across tiles fed in turn, keep hand-off order.
+* An idle tile starts a block T_START cycles after the hand-off (the
+  Sarcolite-ETC specification, section 5.4). A busy tile starts its buffered
+  block 512/L cycles after the current one started, or T_START cycles after
+  the hand-off if that is later. Each result leaves on ``res_valid`` a fixed
+  number of cycles after its block started, so the start times and the
+  results of one tile, and across tiles fed in turn, keep hand-off order.
 * ``res_valid`` is high for one cycle. ``res_data`` and ``res_addr`` hold their
   values between results. The tile never waits to deliver.

@@ -140,6 +140,10 @@ with 5% derates on cells and nets and 10% on cells that have only a typical
 view, which includes the SRAMs. Capture is not a timed mode. ``scan_en`` is 0
 in ``func`` and 1 in ``shift``.
 
+``clk_core`` runs at its ``func`` period. ``pclk`` may run slower than 5.0 ns
+in ``func``, and may stop while ``clk_core`` runs (the Sarcolite-ETC
+interface, section 1).
+
 2.3 Port timing
 --------------------------------------------------------------------------------
 
@@ -315,10 +319,21 @@ p = 4y + x of the block in ``feed_data[24p+23:24p]``.
 4.2 Block addresses
 --------------------------------------------------------------------------------
 
-``s_axis_tuser`` on beat 0 gives the bin's base address B, and ``PITCH`` is
-sampled on the same beat. Block (bx, by), with bx and by from 0 to 7, gets
-address B + by * PITCH + bx, modulo 2^24. Any 24-bit B and any ``PITCH`` are
-allowed, and addresses wrap at 2^24 without error.
+``s_axis_tuser`` on beat 0 gives the bin's base address B. Block (bx, by),
+with bx and by from 0 to 7, gets address B + by * PITCH + bx, modulo 2^24.
+Any 24-bit B and any ``PITCH`` are allowed, and addresses wrap at 2^24
+without error.
+
+``etc_stager`` takes a bin's ``PITCH`` in the same cycle as the ``ENABLE``
+decision that lets its beat 0 in. The register ``pitch_q`` (clock gate
+``u_pitch_cg``) samples the core's ``PITCH`` (``config_pitch``) in every
+cycle in which the next beat is a beat 0. In the same cycle the registered
+``s_axis_tready`` takes the core's ``ENABLE`` (``config_enable``), and beat 0
+is accepted one cycle after that decision. The bin's slot
+takes ``pitch_q`` when beat 0 leaves the input register. A bin therefore
+takes ``ENABLE`` and ``PITCH`` from one control transfer, also when the
+reset-value transfer after ``presetn`` or any other transfer arrives around
+its beat 0.
 
 Blocks leave bin by bin in arrival order, and within a bin in raster order, by
 row (by) and then by column (bx).
@@ -332,12 +347,14 @@ follows:
 
 * A ``tlast`` on any beat before 255 drops the bin. No block of it leaves and
   its slot is freed.
-* A beat 255 without ``tlast`` drops the bin. The stager then discards beats
-  up to and including the next ``tlast``. If the source simply left out
+* A beat 255 without ``tlast`` counts one error and sets ``TLAST_ERROR``
+  when it arrives, and drops the bin. The stager then discards beats up to
+  and including the next ``tlast``. If the source simply left out
   ``tlast``, the next ``tlast`` is that of the following bin, which is
   therefore lost too.
 * Each dropped bin adds 1 to ``TLAST_ERRORS`` and sets the sticky
-  ``STATUS.TLAST_ERROR``. A discard that ends at a later ``tlast`` counts once.
+  ``STATUS.TLAST_ERROR``. The discard after a missing ``tlast`` counts no
+  further error.
 * After a core reset the next beat is taken as beat 0. The rest of a bin cut
   by the reset ends in a framing error at its ``tlast``, and the bin after it
   is aligned again.
@@ -434,11 +451,14 @@ T_RESULT        From slot 0 of a block to its ``res_valid``. Value:
 T_FIRST         From the cycle in which the stager reads the first block of a
                 bin from the banks, with every tile idle and the output ready,
                 to that block on ``m_blk_valid``. Value: 281 at L = 2. The
-                read follows once beat 255 of the bin is written.
+                read follows once beat 255 of the bin is written. At the
+                ports, the first block's handshake on ``m_blk`` comes 284
+                cycles after the handshake of beat 255 at L = 2.
 =============== ===============================================================
 
-A busy tile starts its buffered block exactly 512/L cycles after the current
-one started. Consecutive results of one tile are therefore 512/L cycles apart.
+A busy tile starts its buffered block 512/L cycles after the current one
+started, or T_START cycles after the hand-off if that is later. Consecutive
+results of one tile are therefore at least 512/L cycles apart.
 
 5.5 Throughput
 --------------------------------------------------------------------------------
@@ -565,8 +585,10 @@ reset is active. A tile's ``rst_n`` comes from a top register on the
 synchronized core reset.
 
 The synchronized reset also holds the handshake outputs of its domain low, in
-the same cycle in which the port falls. No transfer therefore completes at a
-rising edge at which the port is low.
+the same cycle in which the port falls. The outputs fall through the
+synchronizer's asynchronous clear, a path that is not timed, so a transfer at
+the first rising edge after the port falls may still complete. It then counts
+as completed before the reset.
 
 7.2 Minimum lengths
 --------------------------------------------------------------------------------
@@ -574,16 +596,16 @@ rising edge at which the port is low.
 Each reset has the minimum length below. The reset must be long enough to
 reach every pipeline and handshake that it clears.
 
-=============== ======================== =====================================
-Reset           Minimum length           What it must reach
-=============== ======================== =====================================
-``rst_core_n``  16 ``clk_core`` cycles   The tiles through their reset
-                                         registers, the feed and result
-                                         pipelines, both ends of both
-                                         crossings
-``presetn``     4 ``pclk`` cycles        The APB registers, both ends of both
-                                         crossings
-=============== ======================== =====================================
+=============== ================================ =============================
+Reset           Minimum length                   What it must reach
+=============== ================================ =============================
+``rst_core_n``  16 ``clk_core`` cycles and at    The tiles through their reset
+                least one ``pclk`` cycle         registers, the feed and
+                                                 result pipelines, both ends
+                                                 of both crossings
+``presetn``     4 ``pclk`` cycles                The APB registers, both ends
+                                                 of both crossings
+=============== ================================ =============================
 
 7.3 Ports during reset
 --------------------------------------------------------------------------------
@@ -596,7 +618,8 @@ Output             During ``rst_core_n``           During ``presetn``
 ================== =============================== ============================
 ``s_axis_tready``  0 from the cycle in which the   Unchanged until the next
                    port falls, and after release   bin boundary after the
-                   until the refresh arrives       reset values arrive, then 0
+                   until one cycle after the       reset values arrive, then 0
+                   refresh arrives (section 7.4)
 ``m_blk_valid``    0 from the cycle in which the   Unchanged. Blocks in the
                    port falls                      core finish and leave.
 ``apb_pready``     Unchanged. Accesses complete    0 from the cycle in which
@@ -628,13 +651,14 @@ The first cycle after each reset behaves as follows:
   reset completes into the ``pclk`` copy.
 * The ``pclk`` end of the status transfer resets too, so ``STATUS``,
   ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the first status transfer
-  after the reset.
+  after the reset, which arrives within T_STATUS of the end of the release
+  cycles.
 * The ``pclk`` end of the control transfer holds a transfer pending through
   the reset. After the release it sends ``ENABLE`` and ``PITCH`` together.
   This is the refresh, and it arrives T_REFRESH cycles after the port rises.
-* ``s_axis_tready`` stays low until the refresh arrives, and then rises if
-  ``ENABLE`` is 1. No bin starts before the refresh, so none samples the
-  reset value of ``PITCH``.
+* ``s_axis_tready`` stays low until the refresh arrives, and rises one cycle
+  later if ``ENABLE`` is 1. No bin starts before the refresh, so none takes
+  the reset value of ``PITCH``.
 * The next beat is taken as beat 0.
 
 7.5 APB reset alone
@@ -643,16 +667,21 @@ The first cycle after each reset behaves as follows:
 ``presetn`` alone has these effects:
 
 * ``CTRL`` and ``PITCH`` return to 0. The ``pclk`` copies of ``STATUS``,
-  ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the next status transfer.
+  ``BLOCKS_OUT`` and ``TLAST_ERRORS`` read 0 until the first status transfer
+  after the reset, which arrives within T_STATUS of the end of the release
+  cycles.
 * ``apb_pready`` stays low until the end of the release cycles. An access
   made in that time waits and takes effect afterwards. A write therefore
   never completes while the registers still sample reset.
 * The core's end of both crossings resets with the ``clk_core`` copy of
-  ``presetn``, and the sticky ``TLAST_ERROR`` is cleared. After the release
-  exactly one control transfer follows, and it carries the reset values.
+  ``presetn``, and the sticky ``TLAST_ERROR`` is cleared. A framing error
+  while the ``clk_core`` copy of ``presetn`` is active is counted in
+  ``TLAST_ERRORS`` but does not set ``TLAST_ERROR``. After the release
+  exactly one control transfer follows. It carries the reset values, and the
+  core holds them within T_CTRL of the end of ``presetn``'s release cycles.
 * The core takes no new bin once ``ENABLE`` = 0 has arrived. A bin already
-  started is accepted to its end with the ``PITCH`` sampled on its beat 0,
-  and every block in the core finishes and leaves.
+  started is accepted to its end with the ``PITCH`` that it took at its
+  beat 0 (section 4.2), and every block in the core finishes and leaves.
 * The core's counters continue.
 
 7.6 Both resets
@@ -730,13 +759,13 @@ T_CTRL          ``clk_core`` cycles from the ``pclk`` edge that completes a
                 at which the core holds the written values, with one control
                 transfer in flight at the write. Value: at most 26. A sweep
                 of 120 resets and writes at 0.25 ns steps measured 8.4 to
-                25.6.
+                25.6. These values hold at the ``func`` periods.
 T_STATUS        Age of the ``STATUS``, ``BLOCKS_OUT`` and ``TLAST_ERRORS``
                 values read on APB. Value: at most 16 ``pclk`` cycles.
 T_REFRESH       ``clk_core`` cycles from the rise of ``rst_core_n`` to the
                 first edge at which the core holds the refreshed ``ENABLE``
                 and ``PITCH``. Value: at most 21. The same sweep measured
-                14.0 to 20.1.
+                14.0 to 20.1. These values hold at the ``func`` periods.
 =============== ===============================================================
 
 A bin whose beat 0 arrives T_CTRL cycles or more after a write's completion
