@@ -71,8 +71,10 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - signoff gatesim from random and all-ones starts, four-state reset
        simulation
      - Passed at the tile (sign-off gatesim, tile run 5), at the top
-       (sign-off gatesim, top run 19, 24 of 24 items) and in the four-state
-       reset check of both levels' RTL
+       (sign-off gatesim, top run 19, 24 of 24 items), in the four-state
+       reset check of both levels' RTL, and in the four-state reset check
+       of a build's netlists at a0b7293: the tile's final netlist from
+       sign-off and the top's routed netlist after the Vt-swap ECO
    * - DR-7
      - A ``tlast`` on beat 100 shifts every later bin by 101 beats when bins
        are counted rather than delimited.

@@ -592,11 +592,29 @@ are listed below.
      - Passed at the tile (runs 5 and 6) and the top (runs 19 and 24: 20
        chains, on signoff's final netlists)
    * - Four-state reset
-     - A short Icarus run of the final netlist from an unknown state. After
-       both resets at their minimum lengths, no control output
-       (``s_axis_tready``, ``m_blk_valid``, ``apb_pready``, ``apb_pslverr``)
-       is unknown. This covers DR-6.
-     - Passed at both levels' RTL
+     - ``make reset-x``: a short Icarus run of each level's final netlist
+       from an unknown state, idle and with an access. The top's netlist
+       runs with the tile's for the eight ``etc_tile`` instances. Cells are
+       the kit's Verilog models, read in place; an LVT or SLVT cell is a
+       wrapper of its RVT model; the SRAMs are
+       ``tb/models/fakeram_256x128.sv``. No model holds an initial
+       statement, so every register and latch starts at X. After both
+       resets at their minimum lengths, no control output is unknown:
+       ``feed_ready`` and ``res_valid`` in 1,200 ``clk_core`` cycles at the
+       tile; ``s_axis_tready`` and ``m_blk_valid`` in 600 ``clk_core``
+       cycles, ``apb_pready`` and ``apb_pslverr`` in 120 ``pclk`` cycles at
+       the top. A missing netlist or model fails the check.
+       ``make reset-x-selftest`` removes one register's reset in a copy of
+       each netlist (bit 0 of the tile's slot counter, bit 0 of the output
+       queue's count) and must see an unknown control output.
+       ``make reset-x-rtl`` runs the same benches on the RTL. This covers
+       DR-6.
+     - Tile: passed on the final netlist that ``signoff`` wrote in a
+       ``make signoff-record`` build at a0b7293, in 6 s. Top: passed on that
+       build's routed netlist after the Vt-swap ECO (``eco_vt/6_final.v``)
+       with that tile netlist, in 50 s; not yet run on a top netlist that
+       ``signoff`` wrote. ``make reset-x`` takes 58 s, the self-test 66 s;
+       the self-test passed on the same netlists. Both levels' RTL: passed
    * - Flat timing
      - The final netlists of both levels linked flat in ``sta`` with each
        level's extracted parasitics, at the slow, typical and fast corners

@@ -6,10 +6,11 @@
 # only when the check fails on a broken input.
 #
 #   scan-flush-tile, scan-flush-top     shift through every chain of a netlist
-#   reset-x                             four-state reset run of both levels
+#   reset-x                             four-state reset of both levels' final netlists
+#   reset-x-rtl                         the same run on both levels' RTL
 #   slvt-share, slvt-share-tile         SLVT over all placed cells
 #   power-ratio, power-ratio-tile       idle and quarter rate against full rate
-#   checks                              all of the above but the tile-only ones
+#   checks                              all of the above but reset-x-rtl and the tile-only ones
 #   checks-selftest                     every self-test
 
 PYTHON       ?= python3
@@ -25,7 +26,7 @@ CHECKS_TOP_CONFIG   ?= signoff/etc_top.toml
 CHECKS_TILE_CONFIG  ?= signoff/etc_tile.toml
 
 .PHONY: checks checks-selftest scan-flush-tile scan-flush-top scan-flush-selftest \
-        reset-x reset-x-selftest slvt-share slvt-share-tile slvt-share-selftest \
+        reset-x reset-x-rtl reset-x-selftest slvt-share slvt-share-tile slvt-share-selftest \
         power-ratio power-ratio-tile power-ratio-selftest
 
 checks: scan-flush-tile scan-flush-top reset-x slvt-share power-ratio
@@ -61,25 +62,46 @@ scan-flush-selftest:
 # -----------------------------------------------------------------------------
 # Four-state reset
 # -----------------------------------------------------------------------------
-reset-x:
-	$(PYTHON) scripts/reset_x.py etc_tile --out $(CHECKS_OUT)/reset_x/etc_tile
-	$(PYTHON) scripts/reset_x.py etc_top --out $(CHECKS_OUT)/reset_x/etc_top
+# Kit cells from the kit's Verilog models, the SRAMs from tb/models; at the
+# top, the tile's netlist for the eight etc_tile instances
+CHECKS_RESET_X_MODEL := tb/models/fakeram_256x128.sv
+CHECKS_RESET_X_BAD   := $(CHECKS_OUT)/reset_x/bad
 
-# The reset of the tile's buffer_full, then of the stager's ready_q, removed
+reset-x:
+	$(PYTHON) scripts/reset_x.py etc_tile --netlist $(CHECKS_TILE_NETLIST) --out $(CHECKS_OUT)/reset_x/etc_tile
+	$(PYTHON) scripts/reset_x.py etc_top --netlist $(CHECKS_TOP_NETLIST) --netlist $(CHECKS_TILE_NETLIST) \
+	  --model $(CHECKS_RESET_X_MODEL) --out $(CHECKS_OUT)/reset_x/etc_top
+
+reset-x-rtl:
+	$(PYTHON) scripts/reset_x.py etc_tile --rtl --out $(CHECKS_OUT)/reset_x/rtl_etc_tile
+	$(PYTHON) scripts/reset_x.py etc_top --rtl --out $(CHECKS_OUT)/reset_x/rtl_etc_top
+
+# In a copy of each level's netlist, one register loses its reset
+# (tests/reset_x/drop_reset.py): bit 0 of the tile's slot counter, which
+# leaves res_valid unknown after a hand-off, and bit 0 of the output queue's
+# count, which leaves m_blk_valid unknown. Then a missing netlist.
 reset-x-selftest:
-	@mkdir -p $(CHECKS_OUT)/reset_x/bad
-	@for case in "etc_tile rtl/etc_sched.sv buffer_full" "etc_top rtl/etc_stager.sv ready_q"; do \
+	@mkdir -p $(CHECKS_RESET_X_BAD)
+	@set -f; for case in "etc_tile $(CHECKS_TILE_NETLIST) u_sched.slot[0] rst_n" \
+	                     "etc_top $(CHECKS_TOP_NETLIST) u_outq.count_q[0] rst_core_n"; do \
 	  set -- $$case; \
-	  copy=$(CHECKS_OUT)/reset_x/bad/$$(basename $$2); \
-	  sed "/^      $$3 <= 1'b0;$$/d" $$2 >$$copy; \
-	  [ "$$(diff $$2 $$copy | grep -c '^<')" = 1 ] || { echo "SELFTEST FAIL no single reset of $$3 in $$2"; exit 1; }; \
-	  log=$(CHECKS_OUT)/reset_x/bad_$$1.log; \
-	  if $(PYTHON) scripts/reset_x.py $$1 --replace $$2=$$copy --out $(CHECKS_OUT)/reset_x/bad_$$1 >$$log 2>&1; then \
-	    echo "SELFTEST FAIL reset_x passed $$2 without the reset of $$3"; exit 1; \
+	  copy=$(CHECKS_RESET_X_BAD)/$$1.v; \
+	  $(PYTHON) tests/reset_x/drop_reset.py $$2 $$copy --module $$1 --register $$3 --reset $$4 || \
+	    { echo "SELFTEST FAIL no copy of $$2 without the reset of $$3"; exit 1; }; \
+	  more=""; if [ $$1 = etc_top ]; then more="--netlist $(CHECKS_TILE_NETLIST) --model $(CHECKS_RESET_X_MODEL)"; fi; \
+	  log=$(CHECKS_RESET_X_BAD)/$$1.log; \
+	  if $(PYTHON) scripts/reset_x.py $$1 --netlist $$copy $$more --out $(CHECKS_RESET_X_BAD)/$$1 >$$log 2>&1; then \
+	    echo "SELFTEST FAIL reset_x passed $$1 without the reset of $$3"; exit 1; \
 	  fi; \
 	  grep -m 2 'unknown:' $$log || { echo "SELFTEST FAIL reset_x failed for another reason, see $$log"; exit 1; }; \
-	done; \
-	echo "SELFTEST PASS reset_x fails on a missing reset at both levels"
+	done
+	@log=$(CHECKS_RESET_X_BAD)/missing.log; \
+	if $(PYTHON) scripts/reset_x.py etc_tile --netlist $(CHECKS_RESET_X_BAD)/no_such_netlist.v \
+	     --out $(CHECKS_RESET_X_BAD)/missing >$$log 2>&1; then \
+	  echo "SELFTEST FAIL reset_x passed without a netlist"; exit 1; \
+	fi; \
+	grep 'is missing' $$log || { echo "SELFTEST FAIL reset_x failed for another reason, see $$log"; exit 1; }
+	@echo "SELFTEST PASS reset_x fails on a register without its reset at both levels and on a missing netlist"
 
 # -----------------------------------------------------------------------------
 # SLVT share

@@ -127,9 +127,11 @@ lead the mean by 27.8 to 44.6 ps at SS; the tile pins lead it by 143.5 to
 register sees the clock about 500 ps after the top's port, against about
 800 ps in release 1.0.
 
-Scan flush (20 chains) and the four-state reset pass on the final netlists
-of both levels. SLVT is 14.72% of 203,301 placed cells, every tile copy
-counted (1.23% at the top, 16.42% in the tile). Standard-cell power
+Scan flush (20 chains) passes on the final netlists of both levels. The
+four-state reset passes on both levels' RTL, not on their final netlists:
+``make checks`` ran it on the RTL file lists. SLVT is 14.72% of 203,301
+placed cells, every tile copy counted (1.23% at the top, 16.42% in the
+tile). Standard-cell power
 (``make power-ratio``, top cells and eight tiles, typical corner): 38.76 mW
 at full rate, 12.04 mW at quarter rate (31.07%, bound 40%) and 3.68 mW idle
 (9.49%, bound 15%), against 42.23 mW, 30.58% and 8.72% in release 1.0. In

@@ -2,9 +2,11 @@
 // reset_x_tile_tb.sv: etc_tile control outputs known after reset
 // =============================================================================
 
-// Every register starts at X. rst_n is held for 16 clk_core cycles, then
-// feed_ready and res_valid are sampled at every falling edge. +access hands
-// off one block in the first cycle in which feed_ready is high.
+// The DUT is the tile's final netlist, or its RTL in reset-x-rtl; the bench
+// reads its ports alone. Every register starts at X. rst_n is held for 16
+// clk_core cycles, then feed_ready and res_valid are sampled at every falling
+// edge. +access hands off one block in the first cycle in which feed_ready is
+// high.
 `timescale 1ns/1ps
 
 module reset_x_tile_tb;

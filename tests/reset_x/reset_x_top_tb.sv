@@ -2,10 +2,12 @@
 // reset_x_top_tb.sv: etc_top control outputs known after reset
 // =============================================================================
 
-// Every register starts at X. Both resets are held for their minimum
-// lengths, then each control output is sampled at every falling edge of its
-// clock. +access adds an APB read in the first pclk cycle after presetn and a
-// beat offered from the first clk_core cycle after rst_core_n.
+// The DUT is the top's final netlist with the tile's, or its RTL in
+// reset-x-rtl; the bench reads its ports alone. Every register starts at X.
+// Both resets are held for their minimum lengths, then each control output is
+// sampled at every falling edge of its clock. +access adds an APB read in the
+// first pclk cycle after presetn and a beat offered from the first clk_core
+// cycle after rst_core_n.
 `timescale 1ns/1ps
 
 module reset_x_top_tb;
