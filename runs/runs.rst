@@ -21,6 +21,7 @@ tile    10   sign-off (FAIL) +16.4 ps   0           -0.1 ps   0        0     64.
 tile    11   sign-off (FAIL) +12.0 ps   0           -1.5 ps   0        0     65.1%        5,097.9 um2
 tile    12   sign-off (FAIL) +8.7 ps    0           +14.0 ps  0        0     65.4%        5,097.9 um2
 tile    13   sign-off (FAIL) +54.4 ps   0           +5.3 ps   0        0     63.5%        5,097.9 um2
+tile    14   sign-off (PASS) +54.4 ps   0           +5.3 ps   0        0     63.5%        5,097.9 um2
 top     15   global route    -339.4 ps  -8,951.8 ps +9.5 ps   0        n/a   57.2%        89,091 um2
 top     16   global route    -29.7 ps   -30.8 ps    -40.4 ps  0        n/a   56.4%        93,160.6 um2
 top     17   sign-off trial  +18.4 ps   0           -31.5 ps  0        0     57.1%        93,160.6 um2
@@ -41,7 +42,18 @@ top     28   global route    -89.6 ps   -323.2 ps   +10.0 ps  0        n/a   n/a
 top     28   sign-off (FAIL) +6.5 ps    0           -11.0 ps  0        0     57.1%        93,160.6 um2
 top     30   tree (trials)   -0.2 ps    n/a         +10.0 ps  n/a      n/a   n/a          93,160.6 um2
 top     31   sign-off (FAIL) +7.8 ps    0           -7.7 ps   0        0     56.8%        93,160.6 um2
+top     32   global route    +2.4 ps    0           +6.1 ps   0        n/a   n/a          93,160.6 um2
+top     32   sign-off (PASS) +6.2 ps    0           +4.5 ps   0        0     57.0%        93,160.6 um2
 ======= ==== =============== ========== =========== ========= ======== ===== ============ ===========
+
+Tile run 14 and top run 32 are the build of record of release 1.1: one
+``make signoff-record`` from a clean checkout at a0b7293, unchanged while
+it ran (``runs/etc_tile/run14.rst``, ``runs/etc_top/run32.rst``). Both
+levels read ``SIGNOFF PASS``. The build carries the stager's PITCH repair,
+the ECO stage's slew repair and the top's tree of commit 3323c36. Top run
+32's hold figure is the worst over all corners (+4.5 ps at SS); its
+global-route row gives the flow's figures at that stage. Its flat timing
+fails on interface skew, as every earlier build's did.
 
 Tile run 13 and top runs 30 and 31 are the fifth attempt at the interface
 skew, the short clock trees of design review CK-1 to CK-4
