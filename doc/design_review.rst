@@ -27,7 +27,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - A write buffer of three entries. ``s_axis_tready`` is registered and
        falls when two entries are occupied or no slot is free.
      - ``+test=throughput``, ``+test=stalls``
-     - Passed: ``+test=throughput`` and ``+test=stalls`` at 43c9113
+     - Passed: ``+test=throughput`` and ``+test=stalls`` in top run 32
    * - DR-2
      - Columns 0 to 1 at gray 40 and 2 to 3 at gray 200 give a flip 0 delta
        of +19. The skipped candidate's stale best sums beat the true
@@ -36,7 +36,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - The delta-valid bit of each flip travels to ``etc_pack``, which drops
        an invalid differential pair. Table 0 loads without comparison.
      - ``+test=corners``, tile harness
-     - Passed: ``+test=corners`` at 43c9113, tile harness
+     - Passed: ``+test=corners`` in tile run 14, tile harness
    * - DR-3
      - Rows 0 to 1 at gray 40 and 2 to 3 at gray 200 skip slots 192 to 255.
        The packer's gate stays off and ``res_valid`` never rises, so output
@@ -45,7 +45,8 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - An end-of-block strobe from the slot counter, delayed by the pipeline
        depth, whatever the last slot's validity.
      - ``+test=lone``, ``+test=corners``
-     - Passed: ``+test=lone`` and ``+test=corners`` at 43c9113
+     - Passed: ``+test=lone`` in top run 32 and ``+test=corners`` in tile
+       run 14
    * - DR-4
      - At quarter rate the arriving block meets a stopped clock and stale pin
        registers, and the last block of a burst stops in the lanes.
@@ -54,7 +55,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
        block, any valid stage, an unsent result and reset. The pin registers
        have a gate opened by ``feed_valid``.
      - ``+test=quarter``, ``+test=lone``, tile harness
-     - Passed: ``+test=quarter`` and ``+test=lone`` at 43c9113, tile
+     - Passed: ``+test=quarter`` and ``+test=lone`` in top run 32, tile
        harness
    * - DR-5
      - With blocks n, n + 1 and n + 2 live on one tile, block n is packed
@@ -62,7 +63,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - High
      - A pack snapshot register taken on the end-of-block strobe.
      - ``+test=workload``, ``+test=throughput``, tile harness
-     - Passed: ``+test=workload`` and ``+test=throughput`` at 43c9113
+     - Passed: ``+test=workload`` and ``+test=throughput`` in top run 32
    * - DR-6
      - After power-up or scan shift a closed root gate keeps a random
        ``res_valid`` = 1 through reset, which floods ``etc_outq``.
@@ -70,11 +71,10 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - Every ``etc_cg`` enable is ORed with its domain's synchronized reset.
      - signoff gatesim from random and all-ones starts, four-state reset
        simulation
-     - Passed at the tile (sign-off gatesim, tile run 5), at the top
-       (sign-off gatesim, top run 19, 24 of 24 items), in the four-state
-       reset check of both levels' RTL, and in the four-state reset check
-       of a build's netlists at a0b7293: the tile's final netlist from
-       sign-off and the top's routed netlist after the Vt-swap ECO
+     - Passed: sign-off gatesim in tile run 14 (4 of 4 items) and top
+       run 32 (24 of 24 items); the four-state reset check on both levels'
+       RTL and on the final netlists that sign-off wrote in that build
+       (``make reset-x`` at fcc0ef8)
    * - DR-7
      - A ``tlast`` on beat 100 shifts every later bin by 101 beats when bins
        are counted rather than delimited.
@@ -83,7 +83,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
        counted. After beat 255 without ``tlast``, beats are discarded through
        the next ``tlast``.
      - ``+test=malformed``, ``+test=reset_core``, ``+test=apb``
-     - Passed: ``+test=malformed`` and ``+test=reset_core`` at 43c9113
+     - Passed: ``+test=malformed`` and ``+test=reset_core`` in top run 32
    * - DR-8
      - ``rst_core_n`` alone returns the core's ``PITCH`` and ``ENABLE`` to
        reset values while APB reads the written ones. ``presetn`` alone moves
@@ -95,7 +95,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
        copy.
      - ``+test=reset_core``, ``+test=reset_apb``, ``+test=resets``
      - Passed: ``+test=reset_core``, ``+test=reset_apb`` and
-       ``+test=resets`` at 43c9113
+       ``+test=resets`` in top run 32
    * - DR-9
      - With the banks rotated along a 34 um spine, about 1,013 wires cross a
        column boundary against about 937 tracks.
@@ -114,16 +114,16 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - Utilization script against signoff's figure at the first top
        placement
      - Passed: top run 15, 56.52% by the project's script and by signoff;
-       run 16, 56.44% by the script; run 19, 56.98% by signoff after
-       routing
+       top run 32, 56.46% placed by the floorplan check and 56.96% by
+       signoff after routing
    * - DR-11
      - The scan swap of about 2,500 flops (SDFHx1, 0.3645 um2, for DFFHQNx1,
        0.2916 um2) takes a tile from 62% to 66%.
      - Medium
      - Outlines are sized from the cell area after the swap.
      - Utilization script at each level after the swap
-     - Passed: tile 61.84% after the swap and taps (tile runs 3 to 5);
-       top 56.0% (run 16)
+     - Passed: tile 61.83% after the swap and taps (tile run 14); top
+       56.15% (top run 32)
    * - DR-12
      - A top column stage 2 um from a tile pin register arrives in about
        34 ps against 47 to 54 ps required at the fast corner. About 3,300
@@ -133,27 +133,13 @@ clock plan after release 1.0 (CK-1 to CK-4).
        each other at the fast corner. Interface hold cells count in the top's
        budget.
      - Flat-timing script, interface skew and hold report
-     - Open. Top run 19 drives each tile's clock pin from a trunk through
-       a tuned tap chain and ends with 2,460 hold buffers (3,967 in run 17).
-       Flat timing of run 19 (``make flat-timing``) reads interface skew at
-       FF from -49.5 to +72.5 ps between register pairs, against 10 ps
-       either way, and hold -35.6 ps at FF on 148 endpoints. The tile pins
-       lead the top's mean register arrival by 173.1 to 239.6 ps against the
-       tile's 211.1 ps insertion. Top run 22 budgets the tile views'
-       missing derate as hold uncertainty at the tile pins and holds flat
-       hold to -17.9 to -19.8 ps at every corner, but with each check's
-       derates the inputs' hold-side skew is +52.6 to +140.4 ps at FF; the
-       10 ps budget is replaced by the bounds of specification section
-       11.5, which no tap setting meets (C-1, C-2). Top run 25 signs off
-       with the tile views at every corner, and flat timing of run 25
-       still reads the inputs' hold-side skew at +50.6 to +113.8 ps at FF.
-       Flat timing at 94f1521 on the build of run 25 reads the same worst
-       setup and hold as sign-off at every corner in both modes; a proposed
-       interface budget went to review (C-10 to C-14) and is not adopted.
-       Measured at the tile's reference register (eb7974f, C-15 to C-18),
-       run 26's inputs' hold side reads +74.0 ps at FF against +11.6 ps;
-       a 480 ps input budget with a 90 ps lead (top run 28) left it at
-       +44.9 ps at FF and broke the register tree's slew and port skew
+     - Open (``signoff/pending`` interface-skew). The 10 ps budget is
+       replaced by the bounds of specification section 11.5 (C-1, C-2,
+       C-15 to C-18). Flat timing of top run 32 meets hold at every
+       endpoint (+4.5, +8.9 and +5.3 ps at SS, TT and FF) with 2,160 hold
+       cells, and the inputs' hold-side skew at the tile's reference
+       register reaches +127.3, +88.0 and +69.2 ps at SS, TT and FF
+       against +48.4, +25.1 and +11.6 ps
    * - R-1
      - At L = 2 a tile's last block has flip 1's delta out of range, so slots
        192 to 255 are skipped. After slot 255 no block is current and every
@@ -163,17 +149,20 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - High
      - Every stage of the strobe's delay line is a term of the root enable.
      - ``+test=lone``
-     - Passed: ``+test=lone`` at 43c9113, tile harness
+     - Passed: ``+test=lone`` in top run 32, tile harness
    * - R-2
      - After a core reset alone, a bin can start before ``PITCH`` and
        ``ENABLE`` are restored. If ``CTRL`` and ``PITCH`` crossed separately,
        beat 0 could sample the reset ``PITCH``.
      - High
-     - ``ENABLE`` and ``PITCH`` cross together in one transfer.
-       ``s_axis_tready`` stays low after a core reset until that refresh
-       arrives, and at any bin boundary while ``ENABLE`` is 0.
-     - ``+test=reset_core``, ``+test=resets``
-     - Passed: ``+test=reset_core`` and ``+test=resets`` at 43c9113
+     - ``ENABLE`` and ``PITCH`` cross together in one transfer, and the
+       stager takes a bin's ``PITCH`` (``pitch_q``) in the cycle of the
+       ``ENABLE`` decision that lets its beat 0 in. ``s_axis_tready`` stays
+       low after a core reset until that refresh arrives, and at any bin
+       boundary while ``ENABLE`` is 0.
+     - ``+test=reset_core``, ``+test=resets``, ``+test=reset_race``
+     - Passed: ``+test=reset_core``, ``+test=resets`` and
+       ``+test=reset_race`` in top run 32
    * - R-3
      - With zero wait states, an APB write in the release cycles of
        ``presetn`` completes while the registers still sample reset, and is
@@ -182,7 +171,7 @@ clock plan after release 1.0 (CK-1 to CK-4).
      - ``apb_pready`` is low while the synchronized ``presetn`` is active,
        including its release cycles.
      - ``+test=reset_apb``
-     - Passed: ``+test=reset_apb`` and ``+test=resets`` at 43c9113
+     - Passed: ``+test=reset_apb`` and ``+test=resets`` in top run 32
    * - R-4
      - "Nearest with ties up" has several readings that give different
        blocks: rounding off low bits (which needs a clamp at the top level),
@@ -193,8 +182,9 @@ clock plan after release 1.0 (CK-1 to CK-4).
        q = floor((S * (2^n - 1) + 1020) / 2040), in the RTL and the model
        alike.
      - Model's exhaustive quantization test, every bit-exact testbench run
-     - Passed: the model's exhaustive quantization test and every bit-
-       exact testbench run at 43c9113
+     - Passed: the model's exhaustive quantization test
+       (``make model-test``) and every bit-exact testbench run in top run 32
+       and tile run 14
 
 Review of the changed clock plan
 ================================================================================
@@ -257,7 +247,8 @@ table lists its findings (C-1 to C-9).
        cells, which count in the top's cells, and sign-off judges it. Bank
        figures rest on a typical-only view and are estimates.
      - Sign-off ``slack``, hold at FF
-     - Open until the release run signs off.
+     - Closed in top run 32: sign-off ``slack`` passes, hold +7.9 ps at FF.
+       Bank paths are estimates.
    * - C-5
      - A 20 ps lead at FF launches a tile output 27.5 ps before an output
        queue register clocked at the column mean; each of 720 outputs then
@@ -292,8 +283,9 @@ table lists its findings (C-1 to C-9).
        FF, where sign-off takes 24 ps: 16 ps more hold delay at FF and about
        31 ps more at SS on each repaired tile input.
      - Low
-     - None. Flat timing of run 19 left every tile input at least 160 ps of
-       setup slack at SS, which absorbs it; the cells are counted.
+     - None. Flat timing of top run 32 leaves every tile input timed in
+       ``func`` at least 227.9 ps of setup slack at SS, which absorbs it;
+       the cells are counted.
      - Sign-off setup at the tile pins
      - Accepted.
    * - C-9
@@ -336,8 +328,8 @@ table lists the review's findings (C-10 to C-14) and the answer to each.
      - Medium
      - None in the proposal. Skew at port registers, as the requirements
        name it, is sign-off's ``clocks`` check against the locked limit
-       (port registers within 46.25 ps of the mean at the top; 41.9 ps at
-       SS in top run 25), and it stays judged. The interface skew against
+       (port registers within 46.25 ps of the mean at the top; 27.8 ps at
+       SS in top run 32), and it stays judged. The interface skew against
        specification section 11.5 is the project's own check; stopping it
        needs a reason that holds, and this review gives none.
      - ``make flat-timing``
@@ -375,8 +367,8 @@ table lists the review's findings (C-10 to C-14) and the answer to each.
        10.55 ps at FF.
      - Medium
      - Accepted as a gap of the views. Flat timing judges output hold at
-       every endpoint (worst interface hold +22.0 ps at FF, build of top
-       run 25). Add the term at the capturing registers' clock pins and an
+       every endpoint (worst interface hold +23.4 ps at FF, top run 32).
+       Add the term at the capturing registers' clock pins and an
        output hold row to the shares.
      - ``make flat-timing``
      - Open
@@ -487,9 +479,9 @@ The clock plan changed after release 1.0: short trees at both levels, no
 delay line, the tile pins on the register tree (architecture, section Clocks
 and scan; specification, section 11). One further review, on the
 requirements and the changed plan alone, found four cases, all Medium; the
-plan carries each fix. Tile run 13 and top runs 30 and 31 built it
-(``runs/etc_tile/run13.rst``, ``runs/etc_top/run30.rst``,
-``runs/etc_top/run31.rst``).
+plan carries each fix. The build of record, tile run 14 and top run 32,
+carries it (``runs/etc_tile/run14.rst``, ``runs/etc_top/run32.rst``); the
+trials of top run 30 shaped the top's tree.
 
 .. list-table::
    :header-rows: 1
@@ -520,15 +512,16 @@ plan carries each fix. Tile run 13 and top runs 30 and 31 built it
        flops meet the gated mean.
      - ``make flat-timing`` (interface skew at SS, TT and FF); the column
        stage's spread in the flow's ``clock_macros.txt``
-     - Open (``signoff/pending`` interface-skew). Top run 31: the top's
-       registers at 442.1 ps mean at SS against 746.9 ps, and the inputs'
-       hold side at most +106.6, +88.6 and +76.0 ps at SS, TT and FF
-       against +148.2, +101.1 and +74.0 ps on release 1.0's build; every
-       tile still exceeds the hold bound. The chains are tuned on the tree
-       step's estimate, and the routed pins (254.1 to 298.5 ps at SS) stand
-       late against the column stages; the column stage feeding
-       ``u_tile1`` and ``u_tile5`` spreads by about 50 ps (46.2 ps at FF in
-       the flow's estimate, over the 40 ps asked)
+     - Open (``signoff/pending`` interface-skew). Top run 32: the top's
+       registers at 462.7 ps mean at SS against 746.9 ps in release 1.0,
+       and the inputs' hold side at most +127.3, +88.0 and +69.2 ps at SS,
+       TT and FF against +148.2, +101.1 and +74.0 ps on release 1.0's
+       build; every tile still exceeds the hold bound at every corner. The
+       chains are tuned on the tree step's estimate, and the routed pins
+       stand 8.8 to 40.8 ps earlier at SS. Column 1's stage, which feeds
+       ``u_tile1`` and ``u_tile5``, spreads by 50.1 ps at SS in that
+       estimate, and the column-stage flops of ``u_tile3``, ``u_tile5`` and
+       ``u_tile7`` by 53.0, 43.0 and 52.5 ps at FF, over the 40 ps asked
    * - CK-2
      - A west clock entry leaves the outer tiles late. Release 1.0's trunk
        reached the centre columns at about 248 ps and the outer columns at
@@ -542,11 +535,10 @@ plan carries each fix. Tile run 13 and top runs 30 and 31 built it
        column, every column three buffers from the pin's over equal wire.
      - The clock report's tile-pin arrivals at every corner; the flow's
        trunk arrivals
-     - Closed in top run 31: ``clk_core`` at x = 223.452 um on the north
-       edge; the trunk's column buffers at 278 to 282 ps at SS in the flow,
-       within 4.5 ps of each other; tile pins at 254.1 to 298.5 ps at SS
-       (clock report), the latest ``u_tile4``, whose way runs under the
-       banks
+     - Closed in top run 32: ``clk_core`` at x = 223.452 um on the north
+       edge (floorplan check ``clock_entry``); the trunk's column buffers
+       at 284.9 to 291.8 ps at SS in the flow's estimate; tile pins at
+       253.3 to 322.9 ps at SS (clock report)
    * - CK-3
      - The tile's port registers sit at three gating depths: no gate
        (``rst_n``'s and the handshake registers), one gate (the feed pin
@@ -557,11 +549,11 @@ plan carries each fix. Tile run 13 and top runs 30 and 31 built it
      - Every tile register sits behind one gate at most (the stage gates
        take ``root_enable`` into their enable, specification section 6.1).
        Delay cells stand only on the ungated port registers' branch, four
-       BUFx4 in tile run 13, which brings their mean within 8 ps of the
+       BUFx4 in tile run 14, which brings their mean within 8 ps of the
        tile's mean at SS and FF.
      - The tile's sign-off ``clocks`` and the clock report
-     - Closed in tile run 13: sign-off ``clocks`` passes, port skew 24.9 ps
-       against 46.25 ps (41.6 ps with a tenth in hand)
+     - Closed in tile run 14: sign-off ``clocks`` passes, port skew 24.9 ps
+       at SS against 46.25 ps (41.6 ps with a tenth in hand)
    * - CK-4
      - A tile pin on an upper tree net. A node whose arrival equals the
        target leaves a chain of no cells, and the net then drives the wire
@@ -574,11 +566,11 @@ plan carries each fix. Tile run 13 and top runs 30 and 31 built it
        for each 70 um of the way at least, along an L in the spine
        (``flow/etc_top/post_cts.tcl``).
      - The clock report and sign-off ``clocks`` (clock-pin slew)
-     - Fixed in the plan; every tile chain in top run 31 has 4 to 6 taps,
-       the first at its buffer. Sign-off's clock-pin slew fails there for
-       another reason: a register leaf of 18 flops over 102 um reached
-       113.7 ps at TT; commit 3323c36 cuts parts at 40 um (judged at the
-       tree step, top run 30 trial 18, not built)
+     - Closed in top run 32: every tile chain has 4 to 6 taps on the
+       trunk's pin or centre buffer
+       (``runs/etc_top/run32_clock_macros.txt``); sign-off ``clocks``
+       passes with a clock-pin slew of 37.1 ps at TT against 60 ps, 0 of
+       6,161 pins over, and a port skew of 27.8 ps at SS against 46.25 ps
 
 Severity High marks a case that loses, corrupts or stops output. Medium marks
 a case that misses a physical or sign-off target while the function stays

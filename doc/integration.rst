@@ -9,13 +9,14 @@ die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
 Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
 specification, section Floorplan.
 
-``etc_tile`` and ``etc_top`` are signed off (tile run 8 and top run 26,
-one ``make signoff-record`` from a clean checkout at 94f1521; the same
-layout as tile run 7 and top run 25, release 1.0, whose figures below hold
-for it). Flat timing of both levels, one of the project's own measurements,
-meets setup and hold at every corner in both modes and fails on the
-interface skew against the tile's port budgets, measured at the tile's
-reference register (section 9).
+``etc_tile`` and ``etc_top`` are signed off in release 1.1 (tile run 14 and
+top run 32, one ``make signoff-record`` on an empty ``build/`` at a0b7293).
+The figures below come from that build unless they name another run. Flat
+timing of both levels, one of the project's own measurements, meets setup
+and hold at every corner in both modes. It fails on the interface skew
+against the tile's port budgets, measured at the tile's reference register,
+and on the tile views' optimism at two ``scan_out[0]`` pins in ``shift``
+(section 9).
 
 1 Instantiation
 ================================================================================
@@ -74,11 +75,11 @@ on M5, in the 9.8 um channel between ``u_tile1`` and ``u_tile2``
 (release 1.0 took it on the west edge at y = 104.604 um). The chip's clock
 route reaches it from the north. Inside, a centre-fed trunk in the spine
 drives the top's registers and, through chains of taps, the eight tiles'
-clock pins (specification, section 11). On top run 31's build the mean
-clock arrival at the top's registers is 442.1 ps at SS, 320.8 ps at TT and
-251.3 ps at FF after the pin (746.9 ps at SS in release 1.0); a tile
-register sees the clock about 230 ps after its tile's pin, about 500 ps
-after the block's pin at SS.
+clock pins (specification, section 11). In top run 32 the mean clock
+arrival at the top's registers is 462.7 ps at SS, 337.1 ps at TT and
+265.1 ps at FF after the pin (746.9 ps at SS in release 1.0). The tile pins
+see the clock 253.3 to 322.9 ps after the block's pin at SS, and a tile
+register sees it about 230 ps after its tile's pin.
 
 3 Resets
 ================================================================================
@@ -128,9 +129,9 @@ register whose arrival lies nearest the mean. The chip's registers on these
 interfaces must therefore see the clock at the same time as the block's own.
 The chip's clock tree must therefore deliver the clock to its own
 interface registers that much later than to the block's pin, or the chip
-must take the difference out of these budgets. On top run 31's build the
-mean register arrival of ``clk_core`` is 442.1 ps at SS, 320.8 ps at TT and
-251.3 ps at FF, and that of ``pclk`` 199.9, 136.2 and 100.4 ps (sign-off's
+must take the difference out of these budgets. In top run 32 the mean
+register arrival of ``clk_core`` is 462.7 ps at SS, 337.1 ps at TT and
+265.1 ps at FF, and that of ``pclk`` 206.3, 140.4 and 103.2 ps (sign-off's
 ``clocks`` figures); release 1.0 (top run 25) had 746.9 and 413.1 ps for
 ``clk_core`` at SS and FF. The
 scan data ports are not timed for setup in ``func``.
@@ -167,10 +168,9 @@ block's origin, each under a 16 um pad. The figures below hold for that
 placement against the bumps. Another placement needs the analysis again
 (``make bumps``, then the top's sign-off).
 
-``VDD`` and ``VSS`` are ports of the block from top run 22 on, with the M9
-straps as their pins (``flow/etc_top/pdn.tcl``). Top run 19 had no supply
-port, and the floorplan check now fails a database without one
-(``supply_pins``: FAIL on run 19's placement, PASS on run 22's).
+``VDD`` and ``VSS`` are ports of the block, with the M9 straps as their pins
+(``flow/etc_top/pdn.tcl``). The floorplan check fails a database without
+them (``supply_pins``, which passes on top run 32's placement).
 
 The limit of 3% per rail, 21 mV at 0.70 V, is shared between the levels as
 below.
@@ -178,18 +178,18 @@ below.
 ======================== ====== ============ ============ =========================
 Level                    Share  VDD          VSS          Run
 ======================== ====== ============ ============ =========================
-``etc_top``, measured to 2.0%   1.02%        1.01%        Top run 25, sign-off.
-the tiles' pins                                           Estimate.
-``etc_tile``             1.0%   0.23%        0.27%        Tile run 5, fed at the
-                                                          top's M7 landings
-Both                     3%     1.25%        1.28%
+``etc_top``, measured to 2.0%   1.09%        1.07%        Top run 32, sign-off.
+the tiles' pins                 (7.66 mV)    (7.46 mV)    Estimate.
+``etc_tile``             1.0%   0.28%        0.29%        Tile run 14, fed at the
+                                (1.96 mV)    (2.00 mV)    top's M7 landings
+Both                     3%     1.38%        1.35%
 ======================== ====== ============ ============ =========================
 
-The top's figures rest on the tile's abstract, each tile drawing its own
-run's 4.941 mW at its pins, and on the banks' typical-only view, each bank
+The top's figures rest on the tile's abstract, each tile drawing tile
+run 14's 4.53 mW at its pins, and on the banks' typical-only view, each bank
 drawing 3.04 mW plus the 2.5 mW that the analysis assumes for an SRAM. The
-block draws 64.38 mW in the testbench's workload at TT on that basis (top run
-25, estimate).
+block draws 61.88 mW in the testbench's workload at TT on that basis (top run
+32, estimate).
 
 7 Delivered views
 ================================================================================
@@ -240,12 +240,12 @@ The chains are listed below.
 =========== ========================== ============ =========================
 Chains      Flops                      Clock        Run
 =========== ========================== ============ =========================
-0 to 15     Tile k holds chains 2k     ``clk_core`` Tile run 5
+0 to 15     Tile k holds chains 2k     ``clk_core`` Tile run 14
             (1,486 flops) and 2k + 1
             (1,487 flops)
-16 to 18    1,990 each, the top's      ``clk_core`` Top run 19
+16 to 18    1,998 each, the top's      ``clk_core`` Top run 32
             ``clk_core`` flops
-19          159, the ``pclk`` flops    ``pclk``     Top run 19
+19          159, the ``pclk`` flops    ``pclk``     Top run 32
 =========== ========================== ============ =========================
 
 In ``shift`` both clocks run at 10 ns (100 MHz) with ``scan_en`` at 1, and
@@ -254,9 +254,9 @@ clock gate has its test enable on ``scan_en``, so every gate is open in
 shift. No chain mixes clocks. The eight flops of the four reset synchronizers
 are on no chain, since they have asynchronous resets and no scan twin. A chain
 of N flops delivers at its ``scan_out``, N shift cycles later, exactly the bit
-taken at its ``scan_in``. The flush through all 20 chains, 29,913 flops,
-passes on the final netlists of top run 19 and tile run 5 with both resets
-held high (``make checks``). Capture is not a timed mode.
+taken at its ``scan_in``. The flush through all 20 chains, 29,937 flops,
+passes on sign-off's final netlists of top run 32 and tile run 14 with both
+resets held high (``make checks``). Capture is not a timed mode.
 
 Shift is timed with every clock gate open. The kit's clock gates give the
 CLK to GCLK arc of pin GCLK the condition ``(ENA) + (!ENA * SE)``; with
@@ -270,23 +270,28 @@ does, and check that every register has a clock arrival.
 9 Open items
 ================================================================================
 
-The open items stand as follows, at top run 26 (the build of
-``make signoff-record`` from a clean checkout at 94f1521,
-``runs/etc_top/run26.rst``; the same layout as top run 25).
+The open items stand as follows, at top run 32 and tile run 14 (release
+1.1, ``runs/etc_top/run32.rst``).
 
 * Interface skew between the top and the tiles, measured at the tile's
   reference register (the Sarcolite-ETC specification, section 11.5; design
-  review C-1, C-9, C-15 to C-18), is beyond the tile's port budgets at every
-  corner: up to +74.0 ps on the inputs' hold side at FF against +11.6 ps,
-  and up to +138.9 ps on the outputs' setup side at SS against +118 ps.
-  Sign-off, which times the tiles by their views, passes; flat timing meets
-  setup and hold at every corner in both modes with sign-off's worst slack,
-  and fails on the skew. A 480 ps tile input budget with a 90 ps tile-clock
-  lead was built (tile run 10, top run 28) and did not sign off; it is not
-  adopted.
-* Clock-pin slew at TT is 59.4 ps against 60 ps inside the top.
-* Five mutant survivors are caught only by the tile harness, which
-  ``signoff`` does not run (the Sarcolite-ETC verification plan,
-  section 4.1).
+  review C-1, C-9, C-15 to C-18, CK-1), is beyond the tile's port budgets at
+  every corner: up to +127.3 ps on the inputs' hold side at SS against
+  +48.4 ps (+69.2 ps at FF against +11.6 ps), down to -82.4 ps on the
+  inputs' setup side at FF against -81 ps, and up to +157.2 ps on the
+  outputs' setup side at SS against +118 ps. Sign-off, which times the tiles
+  by their views, passes. Flat timing meets setup and hold at every corner
+  in both modes and fails on the skew. A 480 ps tile input budget with a
+  90 ps tile-clock lead was built (tile run 10, top run 28) and did not sign
+  off; it is not adopted.
+* In ``shift`` the tile views are more optimistic than flat timing at the
+  setup of ``u_tile0/scan_out[0]`` (2.3 ps at TT, 11.3 ps at FF) and
+  ``u_tile1/scan_out[0]`` (5.2 ps at FF), on slacks of 7.7 ns.
+* Six mutant survivors at the top and seven at the tile pass ``signoff``'s
+  runs. The tile harness catches four of the top's and five of the tile's,
+  and the feeder harness one of the top's; ``signoff`` runs neither. The
+  top's survivor 93 has not been run against the harnesses, and the tile's
+  survivors 108 and 109 pass the tile harness too (the Sarcolite-ETC
+  verification plan, section 4.1).
 * The banks' timing rests on their typical-only view with a 10% derate:
   bank-path figures are estimates.

@@ -809,9 +809,9 @@ given below.
 =============== ============ ============== ===============================
 Run             Power        Share of full  Run
 =============== ============ ============== ===============================
-Full rate       42.23 mW     100%           Top run 25 and tile run 7
-Quarter rate    12.92 mW     30.58%         Top run 25 and tile run 7
-Idle            3.68 mW      8.72%          Top run 25 and tile run 7
+Full rate       39.74 mW     100%           Top run 32 and tile run 14
+Quarter rate    13.00 mW     32.70%         Top run 32 and tile run 14
+Idle            4.69 mW      11.80%         Top run 32 and tile run 14
 =============== ============ ============== ===============================
 
 Every tile copy is counted with ``u_tile0``'s activity, so the figures do not
@@ -849,8 +849,8 @@ signals up to M7, with M8 and M9 for power.
 ``etc_top`` is a 447.228 x 209.25 um die. Two rows of four tiles lie on its
 north and south core edges, and the spine between them holds the banks and
 the top's logic. The flow's scripts size both outlines from the synthesized
-areas, so they are fixed for a given netlist. Positions, counts and
-utilization below are measured on the layouts of top run 19 and tile run 5.
+areas, so they are fixed for a given netlist. Each position, count and
+utilization below names the run whose layout gives it.
 
 10.1 Tile outline
 --------------------------------------------------------------------------------
@@ -875,8 +875,9 @@ Die (``DIE_AREA``)              104.22 x 52.11 um, 5,430.9 um2
 Die-area limit                  5,450 um2
 =============================== ==============================================
 
-Utilization is 61.84% after the scan swap and 64.22% on the routed tile,
-which adds hold and repair buffers (tile run 5).
+Utilization is 61.83% after the scan swap and taps and 63.52% on the routed
+tile, which adds hold and repair buffers (tile run 14, flow and
+sign-off).
 
 10.2 Top outline
 --------------------------------------------------------------------------------
@@ -885,16 +886,16 @@ which adds hold and repair buffers (tile run 5).
 before the floorplan is initialized. The core is four tiles and three
 channels wide. The spine is as tall as 56% utilization asks, counted as the
 top's cells after the scan swap, the banks and the tile outlines over the
-core. The terms of run 19's floorplan are given below.
+core. The terms of top run 32's floorplan are given below.
 
 =============================== ==============================================
 Term                            Value
 =============================== ==============================================
-Top cells after the scan swap   3,060.5 um2: 17,070 cells, the 6,129 flops
+Top cells after the scan swap   3,065.2 um2: 16,872 cells, the 6,153 flops
                                 counted as ``SDFH``
 Banks                           4 x 16.72 x 84 um = 5,617.9 um2
 Tile outlines                   8 x 104.22 x 52.11 um = 43,447.2 um2
-Core at 56%                     52,125.6 / 0.56 = 93,081 um2
+Core at 56%                     52,130.3 / 0.56 = 93,090 um2
 Column pitch                    114.048 um, the largest multiple of 0.432 um
                                 not above a tile's width plus 10 um. 0.432 um
                                 is the least common multiple of the 0.054 um
@@ -902,19 +903,20 @@ Column pitch                    114.048 um, the largest multiple of 0.432 um
                                 of every copy land on the tracks.
 Channel                         9.828 um
 Core width                      3 x 114.048 + 104.22 = 446.364 um
-Spine                           93,081 / 446.364 - 2 x 52.11 = 104.31 um,
+Spine                           93,090 / 446.364 - 2 x 52.11 = 104.33 um,
                                 rounded up to 387 rows: 104.49 um. The
                                 minimum is 96.12 um (the 84 um banks and 6 um
                                 of rows above and below).
-Core (``CORE_AREA``)            446.364 x 208.71 um, 93,160.6 um2, 55.95%
+Core (``CORE_AREA``)            446.364 x 208.71 um, 93,160.6 um2, 55.96%
 Die (``DIE_AREA``)              0.432 um margin east and west, one row
                                 (0.27 um) north and south: 447.228 x
                                 209.25 um, 93,582.5 um2
 Die-area limit                  95,300 um2
 =============================== ==============================================
 
-Utilization is 56.14% after the scan swap and taps at the floorplan, and
-56.98% on the routed top (top run 19, sign-off).
+Utilization is 56.15% after the scan swap and taps at the floorplan, 56.46%
+after placement (top run 32, floorplan check) and 56.96% on the routed top
+(top run 32, sign-off).
 
 10.3 Tiles and channels
 --------------------------------------------------------------------------------
@@ -923,7 +925,7 @@ Utilization is 56.14% after the scan swap and taps at the floorplan, and
 k lies in column k mod 4. The north row is mirrored about the x axis (MX), so
 its pins face south to the spine. The south row is unrotated (R0), with its
 pins north. Mirroring keeps the pins' west-to-east order, so one abstract
-serves both rows. The origins in run 19 are listed below.
+serves both rows. The origins in top run 32 are listed below.
 
 ============ ====== =========== ============ ============
 Instance     Row    Orientation x (um)       y (um)
@@ -1039,8 +1041,8 @@ sets each feed stage between the stage before it and those pins, so the
 stages of columns 1 to 3 lie up to one column west of the tiles that they
 feed. Top run 16's global route counts 622 to 732 nets across each column
 boundary inside the spine, against 6,516 horizontal tracks on M2, M4 and M6
-(``runs/etc_top/run16_column_crossings.txt``). Run 19's global route has no
-overflow.
+(``runs/etc_top/run16_column_crossings.txt``). Top run 32's global route has
+no overflow.
 
 10.5 Pins
 --------------------------------------------------------------------------------
@@ -1142,13 +1144,13 @@ The layers of each level are listed below.
    * - ``etc_tile``
      - M2 to M6, and M1 inside cells
      - M1 and M2 rails, M5 and M6 straps, supply pins on M6
-     - No signal net above M6 (tile run 5)
+     - No signal wire above M6 (tile run 14, sign-off)
    * - ``etc_top``
      - M2 to M7. Over the tiles only M7.
      - M1 and M2 rails, M5 and M6 in the spine, M7 over the whole die, M8
        and M9 mesh, fed on M9
-     - No signal net above M7. 1,655.5 um of the 534,429 um of signal wire
-       is on M7 (top run 19).
+     - No signal wire above M7. 1,721.5 um of the 531,800.9 um of signal
+       wire is on M7 (top run 32, sign-off).
 
 10.7 Power grid
 --------------------------------------------------------------------------------
@@ -1237,12 +1239,13 @@ above them, inside a 0.54 um halo.
 The IR analysis assumes the GPU's bump field. VDD bumps lie at (25 + 50i,
 25 + 50j) um and VSS bumps at (50 + 50i, 50 + 50j) um, each under a 16 um
 pad. ``scripts/bump_sources.py`` feeds each M9 strap under a pad at three
-points 6 um apart. Over run 19's floorplan this gives 36 VDD bumps with 324
-points and 32 VSS bumps with 264 points (``signoff/etc_top.bumps.toml``).
+points 6 um apart. Over top run 32's floorplan this gives 36 VDD bumps with
+324 points and 32 VSS bumps with 288 points (``signoff/etc_top.bumps.toml``).
 The tile is fed where the top's M7 straps land on its M6 pins: 90 VDD points
 from ``u_tile7`` and 100 VSS points from ``u_tile4``, the copies that give
 each net its largest drop inside the tile (``signoff/etc_tile.bumps.toml``).
-``make bumps-check`` compares both files with a fresh generation.
+``make bumps-check`` compares both files with a fresh generation, and passes
+in top run 32's build.
 
 The 3% limit per rail, 21 mV at 0.70 V, is shared between the levels as
 below, since their drops add.
@@ -1250,17 +1253,17 @@ below, since their drops add.
 ================================ ====== ============ ============ ===========================
 Level                            Share  VDD          VSS          Run
 ================================ ====== ============ ============ ===========================
-``etc_top``, to the tiles' pins  2.0%   0.82%        0.92%        Top run 19, sign-off.
-                                        (5.71 mV)    (6.44 mV)    Estimate.
-``etc_tile``                     1.0%   0.23%        0.27%        Tile run 5, fed at the
-                                                                  top's M7 landings
-Both                             3%     1.05%        1.19%
+``etc_top``, to the tiles' pins  2.0%   1.09%        1.07%        Top run 32, sign-off.
+                                        (7.66 mV)    (7.46 mV)    Estimate.
+``etc_tile``                     1.0%   0.28%        0.29%        Tile run 14, fed at the
+                                        (1.96 mV)    (2.00 mV)    top's M7 landings
+Both                             3%     1.38%        1.35%
 ================================ ====== ============ ============ ===========================
 
 The top's figures are estimates. The tiles enter as their abstract, each
-drawing its own run's 4.941 mW at its supply pins. Each bank draws the
+drawing tile run 14's 4.53 mW at its supply pins. Each bank draws the
 3.04 mW of its typical-only view plus the 2.5 mW that the analysis assumes
-for an SRAM. The top's total is the workload's 64.33 mW at TT.
+for an SRAM. The top's total is the workload's 61.88 mW at TT (top run 32).
 
 11 Clocking
 ================================================================================
@@ -1293,7 +1296,7 @@ wires estimated on M5. Every register sits behind one gate at most (section
   the handshake) are port registers. They take a branch of their own from
   the pin's buffer, which ``flow/etc_tile/post_cts.tcl`` pads with BUFx4
   cells until their mean lies no more than 8 ps before the mean of all
-  registers at the slow and the fast corner (four cells in tile run 13).
+  registers at the slow and the fast corner (four cells in tile run 14).
   No other branch carries a delay cell.
 
 The tree builder is given only the port's net, which then has one load, and
@@ -1305,10 +1308,10 @@ buffers to meet them.
 ========== ========= ========= ========== ========= ======== ==============================
 Corner     Registers Min (ps)  Mean (ps)  Max (ps)  Skew     Run
 ========== ========= ========= ========== ========= ======== ==============================
-SS         2,973     197.3     231.8      273.0     75.7     Tile run 13, ``make
+SS         2,973     197.3     231.8      273.0     75.7     Tile run 14, ``make
                                                              clock-report``
-TT         2,973     143.2     167.4      199.7     56.6     Tile run 13
-FF         2,973     109.1     130.8      158.8     49.7     Tile run 13
+TT         2,973     143.2     167.4      199.7     56.6     Tile run 14
+FF         2,973     109.1     130.8      158.8     49.7     Tile run 14
 SS (1.0)   2,973     376.9     409.5      436.2     59.3     Tile run 5
 ========== ========= ========= ========== ========= ======== ==============================
 
@@ -1318,8 +1321,8 @@ constraints set it. The tile's reference register,
 after the pin at SS, TT and FF without that driver
 (``build/flow/etc_tile/abstract/etc_tile_<corner>.clock``, written with the
 views), the insertion that the top allows for at each tile pin. Sign-off's
-``clocks`` reads a port skew of 24.9 ps against 46.25 ps and a clock-pin
-slew of 34.4 ps (tile run 13).
+``clocks`` reads a port skew of 24.9 ps at SS against 46.25 ps and a
+clock-pin slew of 34.4 ps at TT against 60 ps (tile run 14).
 
 11.2 Top tree
 --------------------------------------------------------------------------------
@@ -1336,7 +1339,7 @@ its gate's net. There is no delay line.
   drives the BUFx16f of its two columns, at the columns' centres on the
   axis. Every column buffer stands three buffers from the pin's, over equal
   wire. A spot inside a bank moves east of it.
-- The groups. Each of the 47 ``clk_core`` gates, and each leaf of the 302
+- The groups. Each of the 48 ``clk_core`` gates, and each leaf of the 302
   registers that no gate feeds, joins the column buffer nearest in x through
   a BUFx12 group buffer of at most eight loads.
 - Below each gate, three levels: a buffer at the gate (BUFx24 where it feeds
@@ -1357,11 +1360,27 @@ After the tree, ``flow/etc_top/post_cts.tcl`` moves far leaf drivers
 (``clock_branch_lift``), and the port registers' gates (the stager's input
 register and the output queue's output word) from 15 ps before it, and
 hangs the banks (section 11.4) and the tiles (section 11.3) on the tree.
-No group, part or leaf spans more than 40 um (half perimeter). Top
-run 30 (``runs/etc_top/run30.rst``) is the series of trials at the tree
-step that shaped it. Top run 31 was built before the last two rules (commit
-c61ef77); its sign-off found the clock-pin slew and the port skew that they
-answer (``runs/etc_top/run31.rst``).
+No group, part or leaf spans more than 40 um (half perimeter). The trials
+at the tree step that shaped these rules are top run 30
+(``runs/etc_top/run30.rst``).
+
+The register arrivals of the tree in top run 32 are given below
+(``make clock-report``, ``runs/etc_top/run32_clock_report_*.txt``).
+
+========== ========== ======= ========= ========== ========= ========
+Clock      Corner     Sinks   Min (ps)  Mean (ps)  Max (ps)  Skew
+========== ========== ======= ========= ========== ========= ========
+clk_core   SS         5,998   422.9     462.7      566.3     143.4
+clk_core   TT         5,998   306.0     337.1      430.5     124.4
+clk_core   FF         5,998   239.0     265.1      351.2     112.1
+pclk       SS         163     200.6     206.3      227.0     26.4
+pclk       TT         163     135.8     140.4      154.9     19.0
+pclk       FF         163     99.2      103.2      114.1     14.9
+========== ========== ======= ========= ========== ========= ========
+
+Sign-off's ``clocks`` reads a clock-pin slew of 37.1 ps at TT against 60 ps
+(0 of 6,161 pins over) and a ``clk_core`` port skew of 27.8 ps at SS against
+46.25 ps, at ``u_stager.in_user[4]`` (top run 32).
 
 11.3 Tile clock pins
 --------------------------------------------------------------------------------
@@ -1393,6 +1412,30 @@ views), plus an offset that centres the interface skew between its bounds
   more, the length whose least margin to the bounds over SS and FF is
   largest.
 
+The chains and the routed arrivals of the tile clock pins in top run 32 are
+given below (``runs/etc_top/run32_clock_macros.txt`` and
+``make clock-report``). The lead is the register tree's mean arrival at SS
+less the pin's.
+
+=========== ================ ===== ========= ========= ========= =========
+Instance    Source buffer    Taps  SS (ps)   TT (ps)   FF (ps)   Lead, SS
+=========== ================ ===== ========= ========= ========= =========
+``u_tile0`` Pin              5     270.9     198.5     156.5     191.8
+``u_tile1`` Centre           5     320.8     225.7     171.5     141.9
+``u_tile2`` Centre           4     259.8     186.3     144.7     202.9
+``u_tile3`` Pin              6     283.7     205.3     160.4     178.9
+``u_tile4`` Pin              5     285.0     212.6     169.3     177.7
+``u_tile5`` Centre           5     322.9     227.8     173.4     139.8
+``u_tile6`` Centre           4     253.3     181.0     140.1     209.4
+``u_tile7`` Pin              4     262.4     196.1     156.0     200.3
+=========== ================ ===== ========= ========= ========= =========
+
+The chains are tuned on placement parasitics at the tree step. The routed
+pins stand 8.8 to 40.8 ps earlier at SS than that estimate, and the
+column-stage flops that feed ``u_tile3``, ``u_tile5`` and ``u_tile7`` spread
+by 53.0, 43.0 and 52.5 ps at FF in it, beyond the 40 ps of design review
+CK-1 (top run 32).
+
 11.4 Banks
 --------------------------------------------------------------------------------
 
@@ -1411,7 +1454,9 @@ slew, and the two banks came 123 and 136 ps after their targets at SS. Hold
 repair at the tree step then faced -58.3 ns of hold TNS, mostly on the
 banks' write data. The same placement with the floor (trial variant r25a,
 from top run 24's placed database) put the banks -8 to +35 ps from their
-targets and left -20.4 ns of hold TNS at the tree step. The banks' view is
+targets and left -20.4 ns of hold TNS at the tree step. In top run 32 the
+bank clock pins arrive at 402.8 to 452.2 ps at SS, 10.5 to 59.9 ps before
+the register tree's mean (``make clock-report``). The banks' view is
 typical only, so bank arrivals and bank paths are estimates.
 
 11.5 Interface budget
@@ -1478,7 +1523,7 @@ mean, arrives at 195.6 ps early and 226.8 ps late in the tile's own timing
 requirements and the changed plan (design review C-15 to C-18), which found
 the measure and its bounds sound.
 
-On the build of record (tile run 8, top run 26), measured at the reference
+On release 1.0's build (tile run 8, top run 26), measured at the reference
 (``runs/etc_top/run26_flat_reference.txt``), the inputs' hold side reaches
 +74.0 ps at FF, +101.1 ps at TT and +148.2 ps at SS against +11.6, +25.1
 and +48.4 ps, and the outputs' setup side +138.9 ps at SS against +118 ps;
@@ -1509,22 +1554,33 @@ The budget change and the lead are therefore not adopted; the tile's budgets
 stay at 300 ps and ``-min`` 20 ps.
 
 The fifth attempt attacks the cause, the total insertion (design review
-CK-1 to CK-4): the tile's tree falls to 231.8 ps at SS (section 11.1), the
-top's register tree to 442.1 ps with no delay line (section 11.2, top run
-31), and each tile pin aims at its own column stage with the offset that
-centres the window (section 11.3). On top run 31's build the inputs' hold
-side reaches +106.6, +88.6 and +76.0 ps at SS, TT and FF, the inputs' setup
-side -104.7 ps at SS and the outputs' setup side +125.3 ps at SS
-(``runs/etc_top/run31.rst``). The chains, tuned at the tree step, put the
-routed pins late against their column stages, and the column stage feeding
-``u_tile1`` and ``u_tile5`` spreads by about 50 ps. The check stays open
-(``signoff/pending``).
+CK-1 to CK-4): the tile's tree falls from 409.5 to 231.8 ps at SS (section
+11.1), the top's register tree from 746.9 to 462.7 ps with no delay line
+(section 11.2), and each tile pin aims at its own column stage with the
+offset that centres the window (section 11.3). On the build of record (tile
+run 14, top run 32, ``runs/etc_top/run32_flat_timing.txt``) flat timing
+meets setup and hold at every corner in both modes, and the interface skew
+exceeds its bounds:
+
+- The inputs' hold side reaches +127.3, +88.0 and +69.2 ps at SS, TT and FF
+  against +48.4, +25.1 and +11.6 ps. Every tile's inputs exceed the bound
+  at every corner.
+- The inputs' setup side reaches -82.4 ps at FF against -81 ps
+  (``u_tile1``).
+- The outputs' setup side reaches +157.2 ps at SS against +118 ps
+  (``u_tile5``). ``u_tile1`` and ``u_tile4`` also exceed it at SS.
+
+Column 1's stage, which feeds ``u_tile1`` and ``u_tile5``, spreads by
+50.1 ps at SS in the tree step's estimate, so those tiles span both sides of
+the window (section 11.3). The check stays open (``signoff/pending``).
 
 ``make flat-timing`` also compares, at every interface endpoint, the slack of
 the top's timing on the tile's views with the flat slack, setup and hold,
-and fails where the views are more optimistic. On top run 31 the views are
-pessimistic everywhere in ``func``; in ``shift`` five tiles' ``scan_out[0]``
-setup reads up to 16.9 ps more optimistic at FF, on slacks of 7.7 ns.
+and fails where the views are more optimistic. On top run 32 the views are
+no more optimistic than flat timing at any interface endpoint in ``func``.
+In ``shift`` the setup of ``u_tile0/scan_out[0]`` reads 2.3 ps more
+optimistic at TT and 11.3 ps at FF, and that of ``u_tile1/scan_out[0]``
+5.2 ps at FF, on slacks of 7.7 ns, so the check fails there.
 
 The top's share of each interface path is also reported, in the terms of
 the tile's port budgets and from the same tile time (figures, not judged;

@@ -166,7 +166,11 @@ prints ``FIGURE cycles``.
 2.2 Runs
 --------------------------------------------------------------------------------
 
-The twelve runs, and what each one shows, are listed below.
+The runs, and what each one shows, are listed below. The top's list
+(``design.json``) holds twelve: every run below but ``+test=corners``. The
+tile's list (``designs/etc_tile.json``) holds ``+test=workload`` and
+``+test=corners``, because ``signoff``'s design check allows twelve runs a
+level.
 
 .. list-table::
    :header-rows: 1
@@ -182,19 +186,19 @@ The twelve runs, and what each one shows, are listed below.
        bit-exact and in order, within 50,000 cycles. This run gives the
        full-rate activity for power.
      - DR-5, R-4
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 and tile run 14 (sign-off bench)
    * - ``+test=quarter``
      - The ``quarter`` case at one beat per 32 cycles. Tiles idle between
        blocks, and every block, including the last of each burst, comes out
        bit-exact. This run gives the quarter-rate activity for power.
      - DR-4
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=idle``
      - ``ENABLE`` set and no beats. ``s_axis_tready`` stays high, no block
        leaves, and ``STATUS`` and ``BLOCKS_OUT`` read 0. This run gives the
        idle activity for power.
      - None
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=throughput``
      - The ``throughput`` case with input always valid and output always
        ready. The feeder reads 8 and 16 blocks back to back while the next
@@ -202,14 +206,14 @@ The twelve runs, and what each one shows, are listed below.
        ``FIGURE pixels_per_cycle`` over the window after the first bin, as
        defined in the specification, section 5.5, and fails below 0.5.
      - DR-1, DR-5
-     - Passed at 43c9113, 0.5077 pixel per cycle
+     - Passed in top run 32, 0.5077 pixel per cycle
    * - ``+test=stalls``
      - The ``stalls`` case with random input gaps and random output stalls,
        including a long stall that fills the queue, the tiles and all four
        slots. ``STATUS`` reads ``BUSY`` and ``SLOTS_FULL`` during the stall,
        and every block comes out once the output is ready again.
      - DR-1
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=apb``
      - Reset values, read-back of ``CTRL`` and ``PITCH``, unused bits, writes
        to read-only registers, and every unmapped or unaligned address class
@@ -219,13 +223,13 @@ The twelve runs, and what each one shows, are listed below.
        the write-1-to-clear of ``STATUS.TLAST_ERROR`` with the count kept.
        ``PITCH`` is 960.
      - DR-7
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=malformed``
      - The ``malformed`` case with random input gaps. The good bins come out
        whole, the bin after the missing ``tlast`` is lost, ``TLAST_ERRORS``
        reads 4, and a write of 1 clears ``STATUS.TLAST_ERROR``.
      - DR-7
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=reset_core``
      - ``rst_core_n`` alone for 16 cycles in mid-bin, with a beat offered and
        blocks waiting in the queue. APB reads complete during the reset, and
@@ -233,7 +237,7 @@ The twelve runs, and what each one shows, are listed below.
        rest of the cut bin is dropped and counted, and every later bin comes
        out whole with the ``PITCH`` from the refresh.
      - DR-7, DR-8, R-2
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=reset_apb``
      - ``presetn`` alone for 4 cycles in mid-bin, then a write of ``PITCH``
        in the first cycle after it, which must wait. ``CTRL`` reads 0, the
@@ -243,7 +247,7 @@ The twelve runs, and what each one shows, are listed below.
        the reset. After ``ENABLE`` is written again, the rest of the stream
        comes out with the new ``PITCH``.
      - DR-8, R-3
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=resets``
      - From a random start with a bin in flight, each reset at its minimum
        length, alone and together. Each follows a control write, with the
@@ -253,26 +257,42 @@ The twelve runs, and what each one shows, are listed below.
        core holds the next bin at its first beat, and the next bin comes out
        with the expected ``PITCH``.
      - DR-8, R-2
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
    * - ``+test=corners``
      - The ``corners`` case. Every block comes out bit-exact, including tie
        cases, rejected and accepted deltas after low-error blocks, extremes
-       and flat fields. ``PITCH`` 0x800008 exercises address wrap.
+       and flat fields. ``PITCH`` 0x800008 exercises address wrap. The run
+       is in the tile's list.
      - DR-2, DR-3, R-4
-     - Passed at 43c9113 (signoff bench)
+     - Passed in tile run 14 (sign-off bench)
    * - ``+test=lone``
      - The ``lone`` case with nothing after it. All 64 blocks leave within
        3,000 cycles of the last beat, the last one included, after the
        tile's fixed latency.
      - DR-3, DR-4, R-1
-     - Passed at 43c9113 (signoff bench)
+     - Passed in top run 32 (sign-off bench)
+   * - ``+test=reset_race``
+     - 24 bins of the ``reset`` case. Before each bin, ``PITCH`` and ``CTRL``
+       are written and ``presetn`` alone is applied at its minimum length
+       with the input at a bin boundary. Beat 0 of the bin is offered in
+       one of 24 successive ``clk_core`` cycles, counted from two ``pclk``
+       cycles after the release, a different one for each bin. Each bin
+       either waits for ``ENABLE`` and comes out with the ``PITCH`` written
+       after the reset, or starts and comes out with the old ``PITCH``. The
+       run fails unless both cases occur. A bin never takes ``ENABLE`` and
+       ``PITCH`` from different control transfers.
+     - DR-8, R-2
+     - Passed in top run 32 (sign-off bench): 9 bins started with the old
+       values, 15 held. Fails on the RTL before the stager's repair of
+       commit a0b7293 at block 456 (address 3a20e6 expected, f7571d seen)
 
 The requirement to test each reset alone in mid-traffic, with an access in the
 first cycle after it ends, is met by ``+test=reset_core`` and
 ``+test=reset_apb``. The requirement to test the resets at their minimum
 lengths, alone and together, from a random start and in each cycle of a
-transfer between clocks, is met by ``+test=resets``. The random register
-states come from the gate-level runs of section 4.
+transfer between clocks, is met by ``+test=resets``, and around the control
+transfer that ``presetn`` causes by ``+test=reset_race``. The random
+register states come from the gate-level runs of section 4.
 
 3 Unit harnesses
 ================================================================================
@@ -390,9 +410,11 @@ commit 43c9113 (``make feeder-test``, 26 s, CI step ``feeder_harness``).
 ================================================================================
 
 ``signoff`` runs the testbench at both levels. At the top, the design is
-``design.json`` with the twelve runs above. At the tile level,
-``designs/etc_tile.json`` tests the tile where it stands, as ``dut.u_tile0``
-in ``+test=workload``. The checks that apply to verification are listed below.
+``design.json`` with the twelve runs of its list (section 2.2). At the tile
+level, ``designs/etc_tile.json`` tests the tile where it stands, as
+``dut.u_tile0``, in ``+test=workload`` and ``+test=corners``. The checks
+that apply to verification are listed below, with their status in the build
+of record (tile run 14, top run 32).
 
 .. list-table::
    :header-rows: 1
@@ -406,38 +428,41 @@ in ``+test=workload``. The checks that apply to verification are listed below.
      - ``design.json`` is true of the sources, and the RTL and bench keep to
        the portable forms.
      - CI, every landing
-     - Passed at both levels
+     - Passed at both levels (tile run 14, top run 32)
    * - bench
      - Every run ends with ``BENCH PASS`` on the RTL, with no
        ``BENCH FAIL``, error or failed assertion. All runs together take
        under 40 s.
      - CI, every landing
-     - Passed at both levels
+     - Passed: 16 of 16 items at the top (top run 32), 5 of 5 at the tile
+       (tile run 14)
    * - mutants
      - The runs catch 26 of 30 mutants over all modules and 14 of 20 in
        control logic.
      - CI, from the first landing whose testbench passes
-     - Passed: 28 of 30 and 16 of 20 at the top; 26 of 30 and 16 of
-       20 at the tile; 6 survivors at the top, each caught only by a
-       harness of section 3 (section 4.1)
+     - Passed: 93.3% of all mutants and 80.0% in control logic at the top
+       (top run 32), 90.0% and 80.0% at the tile (tile run 14); six
+       survivors at the top and seven at the tile (section 4.1)
    * - coverage
      - The runs reach 90% of the RTL's lines and branches.
      - CI, from RTL freeze
-     - Passed: 100% of lines and branches at the top
+     - Passed: 100% of lines and branches at both levels (tile run 14,
+       top run 32)
    * - gatesim
      - Every run passes on the synthesized and the final netlist, from three
        random starts and from all ones. This covers DR-6.
      - ``make signoff``
-     - Passed at the tile (run 5) and the top (run 19, 24 of 24 items)
+     - Passed at the tile (run 14, 4 of 4 items) and the top (run 32, 24
+       of 24 items)
    * - goals
      - ``FIGURE pixels_per_cycle`` of ``+test=throughput`` is at least 0.5.
      - ``make signoff``
-     - Passed: 0.5077 at the top (run 19)
+     - Passed: 0.5077 at the top (run 32)
    * - power
      - Power of the final netlist on the activity of ``+test=workload``,
        which is the full-rate figure of section 5.
      - ``make signoff``
-     - Passed at the tile (run 5, 4.94 mW) and the top (run 19, 64.33 mW
+     - Passed at the tile (run 14, 4.53 mW) and the top (run 32, 61.88 mW
        with the tiles and banks)
 
 CI runs the function checks of ``etc_top`` in one ``signoff`` run, step
@@ -545,9 +570,9 @@ The tile's gating changed after release 1.0 (the specification, section
 6.1): the stage gates AND ``root_enable`` into their own enable. The tile
 harness's three mutations that named the former enable text name the new
 one, and ``make tile-test`` fails on each as before. ``signoff`` draws its
-mutants from the RTL, so the draw changed. Top run 31's sign-off catches
+mutants from the RTL, so the draw changed. Top run 32's sign-off catches
 93.3% of all mutants and 80.0% in control logic at the top and lists six
-survivors (10, 27, 93, 94, 106 and 107); tile run 13's catches 90.0% and
+survivors (10, 27, 93, 94, 106 and 107); tile run 14's catches 90.0% and
 80.0% at the tile and lists seven (9, 18, 26, 105, 108, 109 and 110). The
 bars are met.
 
@@ -589,8 +614,9 @@ are listed below.
        Liberty and the project's clock-gate model, a pattern shifted into
        each of the 20 chains comes out after the chain's length, inverted
        where the chain inverts.
-     - Passed at the tile (runs 5 and 6) and the top (runs 19 and 24: 20
-       chains, on signoff's final netlists)
+     - Passed on sign-off's final netlists (``make checks``): the tile's 2
+       chains, 2,973 flops (tile run 14), and the top's 20 chains, 29,937
+       flops in the top and its tiles (top run 32)
    * - Four-state reset
      - ``make reset-x``: a short Icarus run of each level's final netlist
        from an unknown state, idle and with an access. The top's netlist
@@ -609,12 +635,11 @@ are listed below.
        queue's count) and must see an unknown control output.
        ``make reset-x-rtl`` runs the same benches on the RTL. This covers
        DR-6.
-     - Tile: passed on the final netlist that ``signoff`` wrote in a
-       ``make signoff-record`` build at a0b7293, in 6 s. Top: passed on that
-       build's routed netlist after the Vt-swap ECO (``eco_vt/6_final.v``)
-       with that tile netlist, in 50 s; not yet run on a top netlist that
-       ``signoff`` wrote. ``make reset-x`` takes 58 s, the self-test 66 s;
-       the self-test passed on the same netlists. Both levels' RTL: passed
+     - Passed on the final netlists that ``signoff`` wrote in tile run 14
+       and top run 32 (``make reset-x`` at commit fcc0ef8): tile in 6 s,
+       top in 47 s, 0 unknown samples. ``make reset-x-selftest`` passed on
+       the same netlists. Both levels' RTL: passed in the same build
+       (``make measurements`` at a0b7293)
    * - Flat timing
      - The final netlists of both levels linked flat in ``sta`` with each
        level's extracted parasitics, at the slow, typical and fast corners
@@ -633,54 +658,62 @@ are listed below.
        any register without an arrival of its active edge. The top's share
        of each interface path against the tile's port budgets is reported,
        not judged. This covers DR-12.
-     - Failed on interface skew alone (top run 26, ``make flat-timing`` in
-       the build of record at 94f1521; the same figures on the build of top
-       run 25): setup +6.1, +134.9 and +183.5 ps and hold
-       +19.2, +3.2 and +1.3 ps at SS, TT and FF, equal to sign-off's, with
-       all 29,925 registers timed in both modes; measured at the tile's
-       reference register, the inputs' hold-side skew reaches +74.0 ps at
-       FF against +11.6 ps (``runs/etc_top/run26_flat_reference.txt``).
+     - Failed (top run 32, ``make flat-timing`` in the build of record at
+       a0b7293, ``runs/etc_top/run32_flat_timing.txt``). Setup +23.7,
+       +128.3 and +175.6 ps and hold +4.5, +8.9 and +5.3 ps at SS, TT and
+       FF are met, with all 29,949 registers timed in both modes. Measured
+       at the tile's reference register, the inputs' hold-side skew reaches
+       +127.3 ps at SS against +48.4 ps. In ``shift`` the views read up to
+       11.3 ps more optimistic than flat timing at ``scan_out[0]`` setup.
        ``make flat-timing-selftest`` adds a tile sign-off folder without
-       its applied constraints, which must fail. The self-test, run with
-       this commit's scripts on run 26's build (its ``FLAT_*`` paths set to
-       that build), reads ``SELFTEST PASS``: each of its five cases fails
-       as it must. Before 94f1521 the shift
-       sessions timed 555 of the 29,925 registers, and hold read -0.03 ps
-       at FF in shift at ``u_outq.count_q[4]``.
+       its applied constraints, which must fail. The self-test, run on top
+       run 26's build, reads ``SELFTEST PASS``: each of its five cases
+       fails as it must.
+   * - Clock report
+     - ``make clock-report``: the insertion delay and skew of every register
+       clock pin of each level, by clock, and the arrival of each bank and
+       tile clock pin with its lead on the register mean, at SS, TT and FF
+       in ``func``, on the final netlist with extracted parasitics. It fails
+       on a missing input. Figures, not judged.
+     - Run on tile run 14 and top run 32
+       (``runs/etc_tile/run14_clock_report_*.txt``,
+       ``runs/etc_top/run32_clock_report_*.txt``)
    * - Utilization
      - Each level's utilization by the architecture's measure, against
        ``signoff``'s placement figure: 62% in a tile and 56% at the top,
        after the scan swap. This covers DR-10 and DR-11.
-     - Passed: tile run 5, top runs 15, 16 and 19
+     - Passed: tile 61.83% after the scan swap and taps (tile run 14),
+       top 56.15% at the floorplan and 56.46% placed (top run 32)
    * - Floorplan and scan targets
      - The placed design and the flow's settings against the floorplan:
        utilization, keep-outs, pin sides, macro orientation, scan chains and
        routing layers.
-     - Passed at the tile (runs 3 to 5) and the top (run 19, placed and
-       routed)
+     - Passed at the tile (runs 3 to 5) and the top (run 32, 21 of 21
+       targets on the placed design, ``make flow-etc_top-check-3_place``)
    * - SLVT share
      - SLVT cells over all placed cells of the final netlists of both
        levels, each tile copy counted, at most 32%.
-     - Passed: 12.68% of 206,684 cells (top run 25 with eight copies of
-       tile run 7)
+     - Passed: 14.68% of 203,692 cells (top run 32 with eight copies of
+       tile run 14)
    * - Power ratios
      - Standard-cell power at the typical corner on the activity of
        ``+test=idle`` and ``+test=quarter``, against ``+test=workload``:
        idle at most 15% and quarter rate at most 40% of full rate.
-     - Passed: tile (runs 5 to 7) idle 4.21%, quarter 27.21%; top with
-       eight tiles (run 25) idle 8.72%, quarter 30.58% of 42.23 mW
+     - Passed (top run 32 with eight copies of tile run 14,
+       ``make power-ratio``): idle 11.80%, quarter 32.70% of 39.74 mW; the
+       tile alone idle 4.94%, quarter 27.66% of 4.53 mW
    * - IR drop per rail
      - The static drop of each rail at the top, to the tiles' pins, plus
        that inside a tile, at most 3% of the supply. ``signoff`` holds each
        level to its own share, 2.0% at the top and 1.0% in a tile.
-     - Passed by signoff ir: tile 0.270% with the top's via field (tile
-       runs 5 to 7), top 1.02% (run 25); 1.29% in all
+     - Passed by signoff ir, worst rails: tile 0.29% (tile run 14), top
+       1.09% (top run 32); 1.38% in all
    * - Clock-path slew
      - The constraints set no slew limit of their own on clock paths.
        ``signoff``'s clocks check holds every clock pin to 60 ps at TT, so
        no project script repeats it.
-     - Not written; signoff's clocks check passes top run 25 (worst
-       59.4 ps at TT)
+     - Not written; signoff's clocks check passes tile run 14 (worst
+       34.4 ps at TT) and top run 32 (worst 37.1 ps at TT)
 
 6 Flow runs
 ================================================================================
@@ -689,4 +722,4 @@ Two review items rest on flow runs rather than tests. DR-9 is covered by the
 first top-level global route, whose congestion map is kept with its run
 record (top run 16: no overflow). DR-10 and DR-11 are covered by the
 utilization script at each level's placement after the scan swap (tile runs
-3 to 5, top runs 15, 16 and 19).
+3 to 5 and 14, top runs 15, 16, 19 and 32).
