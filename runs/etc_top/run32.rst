@@ -137,3 +137,29 @@ Column 1's stage, which feeds ``u_tile1`` and ``u_tile5``, spreads by
 span both sides of the inputs' window (hold side up to +127.3 ps, setup
 side down to -69.6 ps at SS). The item stays open with the same cause as in
 top run 31.
+
+6 Release runs and hand-off
+================================================================================
+
+``signoff run --release`` at both levels on this build, from the main
+checkout with the lock compared (``run32_release.txt``):
+
+- ``etc_tile``: ``SIGNOFF PASS``, 28 checks, ``lock`` and ``record``
+  included (``build/signoff-release/etc_tile``).
+- ``etc_top``: ``SIGNOFF PASS``, 30 checks, ``lock`` and ``record``
+  included (``build/signoff-release/etc_top``).
+
+They started at commit fcc0ef8, which recorded ``runs/signoff.csv``;
+commits 520951f to 21f0b9d, which change run records, the text of
+``signoff/pending``'s own rows and documents, landed while they ran. Both
+runs were repeated at the release commit with no commit during them
+(``run32_release_final.txt``).
+
+``make handoff`` on this build wrote the views (47 entries in
+``MANIFEST.txt``: the top's GDS, LEF, Liberty at SS, TT and FF, netlists,
+SPEF and SDC of both levels) and passed every read-back: LEF against
+Liberty, the GDS against the routed databases, and the timing sessions of
+netlist, SPEF and SDC at three corners in both modes at both levels.
+``make handoff-selftest`` then saw each check fail on its damaged view
+(LEF and Liberty without ``apb_pslverr``, ``VDD`` as a plain input, a GDS
+without ``etc_tile``, an SDC with ``m_blk_valid`` renamed).
