@@ -152,7 +152,8 @@ checkout with the lock compared (``run32_release.txt``):
 They started at commit fcc0ef8, which recorded ``runs/signoff.csv``;
 commits 520951f to 21f0b9d, which change run records, the text of
 ``signoff/pending``'s own rows and documents, landed while they ran. Both
-runs were repeated at the release commit with no commit during them
+runs were repeated at commit e370afa with no commit during them, and read
+``SIGNOFF PASS`` again with the same 28 and 30 checks
 (``run32_release_final.txt``).
 
 ``make handoff`` on this build wrote the views (47 entries in

@@ -87,8 +87,9 @@ bench, mutants, coverage) in one run, takes the tile through global
 placement with its early sign-off, floorplan check and the check's
 self-test, writes the placed tile's abstract, and synthesizes the top for
 its early sign-off. It ends with a line `ci: N passed, N failed`, and took
-19 minutes on a fresh clone at commit 1525fa3 (12 of 12 steps, the tile
-harness with its 28 runs); later commits change only documents.
+21 minutes on a fresh clone at commit 21f0b9d (12 of 12 steps, the tile
+harness with its 28 runs), beside other runs; later commits change only
+the README and run records.
 
 Every result rebuilds from a clean checkout with one command:
 
@@ -154,7 +155,8 @@ modes `func` and `shift`, at the build of tile run 14 and top run 32
 (commit a0b7293). `signoff run --release` on that build, with the lock
 compared, gives `SIGNOFF PASS` at `etc_tile` (28 checks) and `etc_top` (30
 checks), `lock` and `record` included (`runs/etc_top/run32_release.txt`;
-repeated at the release commit, `runs/etc_top/run32_release_final.txt`).
+repeated at commit e370afa with no commit during the runs,
+`runs/etc_top/run32_release_final.txt`).
 `make handoff` on the same build writes every view and passes every
 read-back, and `make handoff-selftest` sees each check fail on its damaged
 view (`runs/etc_top/run32.rst`, section 6). The tag `v1.1` names the
