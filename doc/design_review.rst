@@ -339,7 +339,7 @@ table lists the review's findings (C-10 to C-14) and the answer to each.
        share reaches -60.0, -46.2 and -38.1 ps at SS, TT and FF. A tile
        path at FF with a share of -38.1 ps and flat hold +22.0 ps holds
        +69.6 ps in the tile's own sign-off; a tile change that takes 60 ps
-       of minimum delay out of it still signs off at +9.6 ps, while flat
+       of minimum delay out of it still reads ``SIGNOFF PASS`` at +9.6 ps, while flat
        hold falls to -38.0 ps.
      - Medium
      - Accepted. ``make signoff`` runs flat timing after every build, which

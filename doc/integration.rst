@@ -9,14 +9,15 @@ die on ASAP7 that holds eight hardened ``etc_tile`` partitions and four
 Sarcolite-ETC interface, and the floorplan in the Sarcolite-ETC
 specification, section Floorplan.
 
-``etc_tile`` and ``etc_top`` are signed off in release 1.1 (tile run 14 and
-top run 32, one ``make signoff-record`` on an empty ``build/`` at a0b7293).
-The figures below come from that build unless they name another run. Flat
-timing of both levels, one of the project's own measurements, meets setup
-and hold at every corner in both modes. It fails on the interface skew
-against the tile's port budgets, measured at the tile's reference register,
-and on the tile views' optimism at two ``scan_out[0]`` pins in ``shift``
-(section 9).
+``etc_tile`` and ``etc_top`` read ``SIGNOFF PASS`` in release 1.1 (tile run
+14 and top run 32, one ``make signoff-record`` on an empty ``build/`` at
+a0b7293). The figures below come from that build unless they name another
+run. Flat timing of both levels, one of the project's own measurements,
+meets setup and hold at every corner in both modes. It fails on the
+interface skew against the tile's port budgets, measured at the tile's
+reference register, and on the tile views' optimism at two ``scan_out[0]``
+pins in ``shift`` (section 9). Both misses are listed in ``signoff/pending``,
+so release 1.1 is not signed off.
 
 1 Instantiation
 ================================================================================
@@ -194,8 +195,8 @@ block draws 61.88 mW in the testbench's workload at TT on that basis (top run
 7 Delivered views
 ================================================================================
 
-``make handoff`` writes the views into ``build/handoff/`` from the signed-off
-build, after ``make signoff``. Nothing under ``build/`` is committed. The
+``make handoff`` writes the views into ``build/handoff/`` from the build of
+record, after ``make signoff``. Nothing under ``build/`` is committed. The
 views, and what each leaves out, are listed below.
 
 .. list-table::

@@ -820,7 +820,7 @@ show the differences between the copies' schedules within a bin.
 9.2 Targets
 --------------------------------------------------------------------------------
 
-The block is signed off against the targets below.
+Sign-off measures the block against the targets below.
 
 ================================ ==============================================
 Target                           Limit

@@ -4,7 +4,7 @@
 
 # Included by the top-level Makefile after flow/flow.mk.
 #
-#   handoff            the views in HANDOFF_OUT from the signed-off build,
+#   handoff            the views in HANDOFF_OUT from the build of record,
 #                      their MANIFEST.txt, then every read-back check
 #   handoff-views      the views and MANIFEST.txt alone
 #   handoff-check      the read-back checks alone, on the views in HANDOFF_OUT

@@ -13,9 +13,11 @@ eight copies of the hardened partition `etc_tile` in two rows.
 
 ## Release 1.1
 
-Release 1.1 is the signed-off release. Its figures come from tile run 14
-and top run 32: one `make signoff-record` on an empty `build/` in a fresh
-clone at commit a0b7293, with no file changed while it ran
+Release 1.1 is the current release. It is not signed off: both levels
+read `SIGNOFF PASS`, and flat timing fails on the misses listed in
+`signoff/pending`. Its figures come from tile run 14 and top run 32: one
+`make signoff-record` on an empty `build/` in a fresh clone at commit
+a0b7293, with no file changed while it ran
 (`runs/etc_tile/run14.rst`, `runs/etc_top/run32.rst`). The commits after
 a0b7293 change documents, run records, `runs/signoff.csv`, `signoff/pending`
 and the four-state reset check (`scripts/reset_x.py`, which now reads the
@@ -96,12 +98,12 @@ Every result rebuilds from a clean checkout with one command:
     make signoff
 
 It takes the tile to GDS and writes its abstract one corner a session. It
-then signs the tile off beside the top's flow, as two jobs: the top goes
-to GDS, the bump field is checked against the top's floorplan, the routed
+then runs `signoff` on the tile beside the top's flow, as two jobs: the
+top goes to GDS, the bump field is checked against the top's floorplan, the routed
 top is extracted with `signoff --only parasitics`, the ECO stage runs on
 those parasitics (`make top-eco`, variant `eco`), that result is
 extracted, the Vt-swap stage runs on it (`make top-eco-vt`, variant
-`eco_vt`), and `eco_vt` is signed off. The project's own measurements run
+`eco_vt`), and `signoff` runs on `eco_vt`. The project's own measurements run
 last (`make flat-timing clock-report checks`, each run even when one
 before it fails), once both sign-off runs have passed; after a failed
 sign-off they are run by hand (top run 28). Both sign-off runs compare their figures with
@@ -142,7 +144,6 @@ Results go to `build/`, which is never committed.
 ## Required tools
 
 - `signoff`, the project's sign-off command (installed at `/opt/signoff`).
-  Only its `SIGNOFF PASS` counts as signed off.
 - OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform,
   and OpenSTA (`sta`).
 - Yosys 0.69 with `read_slang`, Verilator 5.046, Icarus Verilog 13.
@@ -150,9 +151,14 @@ Results go to `build/`, which is never committed.
 
 ## Status
 
-Release 1.1 is signed off: `SIGNOFF PASS` at `etc_tile` and `etc_top`, in
-modes `func` and `shift`, at the build of tile run 14 and top run 32
-(commit a0b7293). `signoff run --release` on that build, with the lock
+Release 1.1 is not signed off. Both levels, `etc_tile` and `etc_top`, read
+`SIGNOFF PASS` in modes `func` and `shift`, at the build of tile
+run 14 and top run 32 (commit a0b7293). Flat timing, one of the project's
+own measurements, fails on the interface skew and on the views' optimism at
+`scan_out[0]` in `shift`, both listed in `signoff/pending`, so `make
+signoff` ends with status 2. The design is signed off when one `make
+signoff` gives `SIGNOFF PASS` at every level and the project's own
+measurements pass. `signoff run --release` on that build, with the lock
 compared, gives `SIGNOFF PASS` at `etc_tile` (28 checks) and `etc_top` (30
 checks), `lock` and `record` included (`runs/etc_top/run32_release.txt`;
 repeated at commit e370afa with no commit during the runs,
@@ -190,10 +196,10 @@ Closed in release 1.1 (build of tile run 14 and top run 32 at a0b7293):
   file. Mutants pass the bars: 93.3% of all and 80.0% in control logic at
   the top (the same six survivors as before), 90.0% and 80.0% at the tile.
   Lines and branches are 100% covered.
-- `etc_tile` routed to GDS and signed off (tile run 14): one gating level
+- `etc_tile` routed to GDS, `SIGNOFF PASS` (tile run 14): one gating level
   and a hand-built tree, 231.8 ps mean insertion at SS; port skew 24.9 ps,
   clock-pin slew 34.4 ps.
-- `etc_top` routed to GDS with the tile's layout merged and signed off
+- `etc_top` routed to GDS with the tile's layout merged, `SIGNOFF PASS`
   (top run 32, variant `eco_vt`): `clk_core` at the north edge's centre,
   a centre-fed hand-built trunk and no delay line, 462.7 ps mean register
   insertion at SS (746.9 ps in release 1.0); clock-pin slew 37.1 ps at TT
@@ -206,9 +212,9 @@ Closed in release 1.1 (build of tile run 14 and top run 32 at a0b7293):
 - The ECO stage repairs slew and capacitance on `signoff`'s extracted
   parasitics (12 nets in top run 32), then setup and hold (172 hold
   cells), and routes clean.
-- `make signoff` builds and signs off both levels from a clean checkout,
-  unchanged while it runs, and records `runs/signoff.csv` (tile run 14, top
-  run 32).
+- `make signoff` builds both levels from a clean checkout, unchanged while
+  it runs, runs `signoff` and the project's own measurements on them, and
+  records `runs/signoff.csv` (tile run 14, top run 32).
 - Flat timing (top run 32): setup and hold met at SS, TT and FF in `func`
   and `shift`; the views are no more optimistic than flat timing at any
   interface endpoint in `func`.
