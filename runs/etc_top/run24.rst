@@ -96,8 +96,8 @@ inside the 46.25 ps bound.
 ================================================================================
 
 ``make signoff-record`` started on an empty ``build/`` in a fresh clone at
-commit 5c2618a, in a folder outside the working copy. Tile run 6 signed off
-there (``SIGNOFF PASS``, 26 checks; ``lock`` not applicable, since that
+commit 5c2618a, in a folder outside the working copy. Tile run 6 read
+``SIGNOFF PASS`` there (26 checks; ``lock`` not applicable, since that
 clone had no locked limits beside it). The faults of section 3 were mended
 while the top's flow ran, and the clone took each fix (``git pull``)
 before the step that reads it:

@@ -125,6 +125,14 @@ added 172 of them.
 - Floorplan check (``make flow-etc_top-check-3_place``,
   ``run32_floorplan_check.txt``): 21 of 21 targets.
 
+The build is not signed off. Sarcolite-ETC: requirements signs a design off
+when one ``make signoff`` gives ``SIGNOFF PASS`` at every level and the
+project's own scripts pass; here both levels read ``SIGNOFF PASS`` and
+``make flat-timing`` fails, so ``make signoff`` ended with status 2. Release
+1.1 goes on from this build with both misses listed in ``signoff/pending``.
+Until commit d2eec05 the README and the integration notes called release
+1.1 signed off on the strength of ``SIGNOFF PASS`` alone.
+
 5 The interface skew
 ================================================================================
 
