@@ -35,6 +35,7 @@ step model_tests      make model-test
 step vectors_current  make vectors-check
 step tile_harness     make tile-test
 step feeder_harness   make feeder-test
+step apb_harness      make apb-test
 
 # ------------------------------------------------------------------------------
 # Function checks by signoff
