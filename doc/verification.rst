@@ -6,8 +6,9 @@ Sarcolite-ETC is verified against a bit-exact reference model in Python. The
 model encodes every test image, and its output is the expected data of a
 self-checking SystemVerilog testbench, ``tb/etc_tb.sv``, that drives
 ``etc_top`` from its ports. The tile has a harness of its own that feeds it
-single blocks, and the feeder has one that checks its column stages cycle by
-cycle. The ``signoff`` command runs the testbench on the RTL and on
+single blocks, the feeder has one that checks its column stages cycle by
+cycle, and a third drives ``etc_top`` on an APB bus shared with another
+slave. The ``signoff`` command runs the testbench on the RTL and on
 both netlists, and measures coverage and mutants. The project's own scripts
 cover the targets that ``signoff`` does not measure.
 
@@ -405,6 +406,64 @@ in a copy of the RTL: the change of survivor 104 (section 4.1), and the reset
 term taken out of the enable of the column stages' gates. Each run must fail
 with its expected miss. All 16 expected outcomes held on the frozen RTL of
 commit 43c9113 (``make feeder-test``, 26 s, CI step ``feeder_harness``).
+
+3.3 APB bus harness
+--------------------------------------------------------------------------------
+
+On an APB3 bus, ``apb_penable``, ``apb_pwrite``, ``apb_paddr`` and
+``apb_pwdata`` are shared by every slave, and ``apb_psel`` is each slave's
+own. A transfer to another slave therefore shows ``etc_top``
+``apb_penable`` high with ``apb_psel`` low, and must change no register. The
+testbench of section 2 never drives ``apb_penable`` high with ``apb_psel``
+low. ``make apb-test`` drives ``etc_top`` from its ports, from
+``tests/apb/apb_bus_tb.sv``, in one run:
+
+* Both resets, then ``PITCH`` written and read back.
+* Writes of ``CTRL`` = 0xFFFFFFFF and of ``PITCH`` with ``apb_psel`` low,
+  the second with 2 wait states. ``CTRL`` and ``PITCH`` read their former
+  values, also 40 ``pclk`` cycles later, and ``s_axis_tready`` stays low in
+  every ``clk_core`` cycle, since ``ENABLE`` stays 0.
+* ``CTRL.ENABLE`` written with ``apb_psel`` high: ``CTRL`` reads 1 and
+  ``s_axis_tready`` rises within 400 ``clk_core`` cycles.
+* A short bin, ``tlast`` on beat 9: ``STATUS.TLAST_ERROR`` reads 1 and
+  ``TLAST_ERRORS`` reads 1.
+* A write of 1 to ``STATUS`` bit 2 with ``apb_psel`` low:
+  ``STATUS.TLAST_ERROR`` still reads 1 after 40 ``pclk`` cycles.
+* The same write with ``apb_psel`` high: ``STATUS.TLAST_ERROR`` reads 0,
+  ``TLAST_ERRORS`` still reads 1 and ``PITCH`` its value of the first step.
+
+Each check is seen to fail. ``tests/apb/run.sh`` runs four faults of the
+harness's own stimulus: the other slave's transfers made with ``apb_psel``
+high, the selected write of ``ENABLE`` left out, the short bin left out and
+the selected clear left out. It also makes two one-line changes of
+``rtl/etc_apb.sv`` in a copy of the RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Change
+     - Expected misses
+   * - ``access`` takes ``apb_psel | apb_penable & pclk_rst_n`` in place of
+       ``apb_psel & apb_penable & pclk_rst_n``
+     - ``CTRL`` and ``PITCH`` changed by the other slave's writes,
+       ``s_axis_tready`` high while ``ENABLE`` is 0, ``STATUS.TLAST_ERROR``
+       cleared by the other slave's write of 1
+   * - ``write_clear`` takes ``apb_penable & apb_pwrite & address_ok`` in
+       place of ``write_ok``
+     - ``STATUS.TLAST_ERROR`` cleared by the other slave's write of 1
+
+Each run must end with its expected outcome and print each of its expected
+misses. All 7 expected outcomes held at commit 8c18d66 (``make apb-test``,
+29 s with 8 build jobs, CI step ``apb_harness``). The harness is not a
+bench of ``signoff``, so its catches do not count in the mutants check of
+section 4.
+
+The harness does not check the ``pclk`` cycle in which a write takes effect.
+Besides the transfers to another slave, the first change also writes in
+the setup phase of a selected transfer, one ``pclk`` cycle before its access
+phase, with the same address and data. A change that writes in the setup
+phase alone has not been run against the harness or the testbench.
 
 4 Sign-off checks
 ================================================================================

@@ -19,9 +19,10 @@ read `SIGNOFF PASS`, and flat timing fails on the misses listed in
 `make signoff-record` on an empty `build/` in a fresh clone at commit
 a0b7293, with no file changed while it ran
 (`runs/etc_tile/run14.rst`, `runs/etc_top/run32.rst`). The commits after
-a0b7293 change documents, run records, `runs/signoff.csv`, `signoff/pending`
-and the four-state reset check (`scripts/reset_x.py`, which now reads the
-final netlists); no file that the flow or `signoff` reads for the layout.
+a0b7293 change documents, run records, `runs/signoff.csv`, `signoff/pending`,
+the four-state reset check (`scripts/reset_x.py`, which now reads the
+final netlists) and the APB bus harness (`tests/apb/`); no file that the
+flow or `signoff` reads for the layout.
 The tag `v1.1` names the release commit.
 
 Release 1.1 carries:
@@ -83,15 +84,15 @@ The one test command, which CI runs:
     make ci
 
 It runs the model's tests, checks that the committed vectors equal a fresh
-generation, runs the tile harness and the feeder harness with their
+generation, runs the tile, feeder and APB bus harnesses with their
 deliberate faults and mutations, runs `signoff` on the RTL (lock, design,
 bench, mutants, coverage) in one run, takes the tile through global
 placement with its early sign-off, floorplan check and the check's
 self-test, writes the placed tile's abstract, and synthesizes the top for
 its early sign-off. It ends with a line `ci: N passed, N failed`, and took
-21 minutes on a fresh clone at commit 21f0b9d (12 of 12 steps, the tile
-harness with its 28 runs), beside other runs; later commits change only
-the README and run records.
+21 minutes on a fresh clone at commit 8c18d66 (13 of 13 steps, the tile
+harness with its 28 runs, the APB bus harness in 33 s); later commits
+change only the README and documents.
 
 Every result rebuilds from a clean checkout with one command:
 
@@ -124,6 +125,7 @@ Other targets:
 | `make vectors` | writes `tests/cases/` from `model/gen_vectors.py` |
 | `make tile-test` | the tile's own harness at LANES = 2 and 4, with its faults |
 | `make feeder-test` | the feeder's harness, with survivor 104's mutation, which it must fail |
+| `make apb-test` | `etc_top` on an APB bus shared with another slave: writes with `apb_psel` low change no register; with the harness's faults and two changes of `rtl/etc_apb.sv`, which it must fail |
 | `make worst-paths` | worst paths by slack from a sign-off run's reports |
 | `make handoff`, `make handoff-selftest` | the hand-off views in `build/handoff/`, read back; each check on a damaged view |
 | `make bench`, `make mutants` | `signoff` design and bench checks of `etc_top`, with mutants |
@@ -255,6 +257,10 @@ Open in release 1.1:
 - Mutant survivors: the tile harness catches five of the tile's seven, which
   `make tile-test` requires; 108 and 109 pass it, and the top's survivor 93
   is caught by no harness (`doc/verification.rst`, section 4.1).
+- No test checks the `pclk` cycle in which an APB write takes effect. A
+  change of `etc_apb` that writes in the setup phase of a selected
+  transfer alone has not been run against the harnesses or the testbench
+  (verification plan, section 3.3).
 - Idle standard-cell power rose from 9.49% (top run 31) to 11.80% of full
   rate (bound 15%); the top's ungated register tree draws 1.12 mW of the
   top's 2.90 mW idle. The change between the two builds was not measured
@@ -267,7 +273,7 @@ Open in release 1.1:
 | `rtl/` | SystemVerilog RTL, one module per file |
 | `tb/` | the self-checking testbench and the SRAM and clock-gate models |
 | `model/` | the bit-exact reference model, decoder, tests and vector generator |
-| `tests/` | generated vectors, the tile and feeder harnesses, and inputs of the own checks' self-tests |
+| `tests/` | generated vectors, the tile, feeder and APB bus harnesses, and inputs of the own checks' self-tests |
 | `constraints/` | SDC of each level, modes `func` and `shift` |
 | `flow/` | ORFS configurations and the project's Tcl hooks |
 | `scripts/` | the project's own checks and measurements, and the CI script |
